@@ -69,7 +69,3 @@ max = 186.354
 [[goal]]
 figure = "die_height_um"
 max = 133.110
-
-[[goal]]
-figure = "die_area_um2"
-max = 24806
