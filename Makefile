@@ -9,6 +9,8 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/backend.mk
 include scripts/checks.mk
+include scripts/ir.mk
+-include scripts/views.mk
 
 # design
 DESIGN := design.json
@@ -44,7 +46,7 @@ define content_hash
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth equiv lint sim ci signoff ir-maps help FORCE
+.PHONY: all synth equiv lint sim ci signoff help FORCE
 FORCE:
 
 # synthesis
@@ -119,14 +121,6 @@ $(SIM_DIR)/passed: $(SIM_DIR)/bench.f
 # the small layout picture of the README, from the final stage's picture
 doc/layout.png: $(BUILD)/final/dpc_cluster.png
 	convert $< -resize 640x $@
-
-# IR drop maps of both rails at workload power, from the last make signoff
-SIGNOFF_IR := $(BUILD)/signoff/dpc_cluster/ir
-ir-maps: doc/ir_vdd.png doc/ir_vss.png
-doc/ir_vdd.png: $(SIGNOFF_IR)/VDD.voltage.csv scripts/ir_map.py
-	python3 scripts/ir_map.py $< $@ --width 186.354 --height 133.110 --pixel 1.0
-doc/ir_vss.png: $(SIGNOFF_IR)/VSS.voltage.csv scripts/ir_map.py
-	python3 scripts/ir_map.py $< $@ --ground --width 186.354 --height 133.110 --pixel 1.0
 
 # every stage to GDS, the sign-off command and the project's own checks
 signoff:

@@ -7,9 +7,11 @@ OPENROAD ?= openroad
 # the outline in um, frozen; set both empty to size it from the netlist again
 DIE_WIDTH ?= 186.354
 DIE_HEIGHT ?= 133.110
+# pitch of the core M5 straps in um
+CORE_M5_PITCH ?= 2.7
 
 LAYOUT_ENV = BUILD_DIR=$(BUILD) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
-	THREADS=$(THREADS) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
+	THREADS=$(THREADS) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) CORE_M5_PITCH=$(CORE_M5_PITCH)
 PICTURE_ENV = $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen
 LAYOUT_COMMON = flow/settings.tcl flow/platform.tcl flow/layout.mk
 
@@ -37,7 +39,7 @@ $(BUILD)/floorplan/dpc_cluster.odb: $(BUILD)/floorplan/inputs.sha256
 	@grep -E "^(outline|core|keep-out):" $(BUILD)/floorplan/floorplan.log
 
 $(BUILD)/pdn/inputs.sha256: flow/pdn.tcl $(LAYOUT_COMMON) $(BUILD)/floorplan/dpc_cluster.odb FORCE
-	$(call content_hash,$@,$(filter-out FORCE,$^),$(TOOL_VERSIONS))
+	$(call content_hash,$@,$(filter-out FORCE,$^),M5=$(CORE_M5_PITCH) $(TOOL_VERSIONS))
 
 $(BUILD)/pdn/dpc_cluster.odb: $(BUILD)/pdn/inputs.sha256
 	$(call layout_stage,pdn)

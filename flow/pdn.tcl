@@ -35,8 +35,13 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # M5 at 2.7 um halves the rail run to the nearest stripe, which the static IR
-# run on the trial placement needed at the lanes' clock gates
-interleaved_stripe core M5 0.12 2.7 0.3
+# run on the trial placement needed at the lanes' clock gates. A variant can
+# take another pitch from CORE_M5_PITCH.
+set core_m5_pitch 2.7
+if {[info exists ::env(CORE_M5_PITCH)] && $::env(CORE_M5_PITCH) ne ""} {
+    set core_m5_pitch $::env(CORE_M5_PITCH)
+}
+interleaved_stripe core M5 0.12 $core_m5_pitch 0.3
 interleaved_stripe core M6 0.288 5.4 0.5
 interleaved_stripe core M7 0.544 10.8 1.0
 add_pdn_connect -grid core -layers {M1 M2}
