@@ -46,7 +46,7 @@ define content_hash
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth equiv lint sim ci signoff help FORCE
+.PHONY: all synth equiv lint sim sim-checkers ci signoff help FORCE
 FORCE:
 
 # synthesis
@@ -118,6 +118,13 @@ $(SIM_DIR)/passed: $(SIM_DIR)/bench.f
 	[ $$failed -eq 0 ] && [ -n "$$(ls $(SIM_DIR)/*.log 2>/dev/null)" ]
 	@touch $@
 
+# the same runs with the white-box checkers bound into the lanes and bank ports, which the
+# sign-off bench may not hold since it must not reach inside the design
+CHECKER_SIM_DIR ?= $(BUILD)/sim_checkers
+sim-checkers:
+	$(MAKE) sim SIM_DIR=$(CHECKER_SIM_DIR) MODELS="$(MODELS) tb/dpc_checkers.sv"
+	@grep -h "^latency" $(CHECKER_SIM_DIR)/test=workload.log
+
 # the small layout picture of the README, from the final stage's picture
 doc/layout.png: $(BUILD)/final/dpc_cluster.png
 	convert $< -resize 640x $@
@@ -135,6 +142,7 @@ help:
 	@echo "make equiv     proves EQUIV_NETLIST (default the synthesized netlist) equal to the RTL"
 	@echo "make lint      lint of the RTL"
 	@echo "make sim       every bench run of $(DESIGN), logs in $(SIM_DIR)"
+	@echo "make sim-checkers  the same runs with the lane and bank port checkers, logs in $(CHECKER_SIM_DIR)"
 	@echo "make signoff  every stage to GDS and views, the sign-off command, and the skew, clock-drop, SLVT, scan and X checks"
 	@echo "make ci       the landing checks: sign-off of the bench, the flow through placement, equivalence, early sign-off"
 	@echo "make all       synth and equiv, and the layout stages that flow/layout.mk adds"

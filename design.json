@@ -60,6 +60,7 @@
     "files": [
       "model/dpc_model_pkg.sv",
       "tb/dpc_tb_pkg.sv",
+      "tb/models/fakeram.sv",
       "tb/dpc_tb.sv"
     ],
     "inc": [

@@ -27,6 +27,7 @@ step() {
 }
 
 step function signoff run signoff/dpc_cluster.toml --only lock,design,bench,mutants,coverage --out "$build/signoff/ci_function"
+step checkers make sim-checkers
 step synthesis make synth
 step placement make place
 step floorplan make check-floorplan

@@ -17,11 +17,11 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["tb/models/fakeram.sv", "tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.sv"]
+model = ["tb/models/fakeram.sv", "tb/models/fakeram7_256x32.sv"]
 
 [power]
 from_ns = "workload_start_ns"
@@ -69,3 +69,23 @@ max = 186.354
 [[goal]]
 figure = "die_height_um"
 max = 133.110
+
+# The white-box checkers of tb/dpc_checkers.sv may not stand in the sign-off bench, which must not reach
+# inside the design, so the first two faults are judged on the project's own RTL runs with them.
+
+# an extra operand register stage, caught by the operand path latency check
+[[fault]]
+patch = "tests/faults/operand_extra_stage.patch"
+command = 'make sim-checkers CHECKER_SIM_DIR=build/fault_sim || { grep -h "BENCH FAIL" build/fault_sim/test=workload.log; false; }'
+says = "operand path 4 cycles"
+
+# a phantom lane beat after reset, caught by the lane valid checker
+[[fault]]
+patch = "tests/faults/lane_valid_reset.patch"
+command = 'make sim-checkers CHECKER_SIM_DIR=build/fault_sim || { grep -h "BENCH FAIL" build/fault_sim/test=workload.log; false; }'
+says = "operand, product and tree valid are 010"
+
+# the BIST compare stuck off, caught by the BIST run with a stuck memory cell
+[[fault]]
+patch = "tests/faults/bist_compare_stuck.patch"
+fails = "bench:run/test=bist"
