@@ -10,49 +10,227 @@ notes give what the chip needs to place, connect and time the block.
 Hand-off views
 --------------
 
-``make gds views`` builds the hand-off views from the final routed database,
-which ``make final`` writes. None of them is kept in the repository.
+``make views`` writes the hand-off set to ``build/views`` from the final
+routed database, which ``make final`` writes, and from the GDS that ``make
+gds`` streams from it. Every step that reads the database runs in a router
+session of its own, for one corner and mode, because a second corner loaded
+in the same session lends its clock-to-output times to the first. The logs
+and intermediate files stay in ``build/views/work``. None of the files is
+kept in the repository.
 
-===========  ============================================  ==============================================
-view         file                                          content
-===========  ============================================  ==============================================
-GDS          ``build/gds/dpc_cluster.gds``                 the full layout; the kit ships no layout of
-                                                           the two SRAM macros, so they stand in it as
-                                                           empty cells of their names
-netlist      ``build/final/dpc_cluster.v``                 the final Verilog netlist, with the scan chains
-                                                           stitched and the macros as instances
-LEF          ``build/views/dpc_cluster.lef``               the abstract, with the outline, the pins and
-                                                           the routing blockages, the keep-out among them
-Liberty      ``build/views/dpc_cluster_{SS,TT,FF}.lib``    the timing model of the block, one corner each
-SPEF         ``build/final/dpc_cluster.spef``              the parasitics of the routed block
-SDC          ``build/views/dpc_cluster_{SS,TT,FF}.sdc``    the function-mode constraints, without the
-                                                           driving cells that name the slow library;
-                                                           ``constraints/shift.sdc`` gives the shift mode
-===========  ============================================  ==============================================
+=========  ================================  =====================================================
+view       file                              made by
+=========  ================================  =====================================================
+GDS        ``dpc_cluster.gds``               a copy of the GDS of ``make gds``, the final DEF
+                                             streamed with the cells' layouts; the kit ships no
+                                             layout of the two SRAM macros, so they stand in it as
+                                             empty cells of their names
+netlist    ``dpc_cluster.v``                 a copy of the final stage's Verilog netlist, without
+                                             fill and tap cells, with the scan chains stitched and
+                                             the macros as instances
+LEF        ``dpc_cluster.lef``               ``write_abstract_lef`` on the final database
+Liberty    ``dpc_cluster_MODE_CORNER.lib``   ``write_timing_model``, for func at SS, TT and FF and
+                                             for shift at SS and FF
+SPEF       ``dpc_cluster_CORNER.spef``       the router's extraction, for SS, TT and FF
+SDC        ``dpc_cluster_MODE_CORNER.sdc``   the mode's constraints with the port delays as
+                                             numbers, for the same five cases as the Liberty
+=========  ================================  =====================================================
 
-The macros have typical-only timing models, derated by 10% at the slow
-corner, so the timing of every path through a macro in these views is an
-estimate. The IR maps at power-virus load, with the record of each hot spot
-cleared, are kept in ``runs/``.
+The figures in this section come from ``make views`` and the check targets
+below, run on the final database of run R07 (52,010 cells, the layout that
+the table of runs lists). The macros have typical-only timing models, derated
+by 10% at every corner, so the timing of every path through a macro in these
+views is an estimate.
+
+Constraints
+~~~~~~~~~~~
+
+The flow's constraints (``constraints/func.sdc`` and ``constraints/shift.sdc``)
+count the port budgets from the mean clock arrival at the port registers.
+They read that arrival through the sign-off command's SDC helper, which names
+the register nearest the mean as a reference pin of every port delay. The
+chip has no such helper, so the views step reads each mode's constraints on
+the final database with its SPEF and propagated clocks, takes the early and
+late arrival of the rising clock edge at that register, and writes every port
+delay as a plain number from the clock edge at the block's pin.
+
+=============  ==========  ==================  ==================
+corner         clock       early arrival (ps)  late arrival (ps)
+=============  ==========  ==================  ==================
+SS             core_clk    249.799             292.204
+SS             reg_clk     266.538             308.940
+TT             core_clk    178.131             210.557
+TT             reg_clk     182.920             211.205
+FF             core_clk    139.686             163.223
+FF             reg_clk     134.738             154.968
+=============  ==========  ==================  ==================
+
+An input delay adds the arrival of its own side of the check (late for
+``-max``, early for ``-min``), and an output delay takes off that of the
+capture side (early for ``-max``, late for ``-min``). At SS the stream inputs
+thus get ``-max 792.204`` and ``-min 249.799`` on ``core_clk``, and the
+stream outputs ``-max 250.201`` and ``-min -292.204``. The arrival differs by
+corner, so every mode has one SDC for each corner. One SDC for both corners
+does not hold: the SS file read back at FF by ``scripts/check_views_sdc.tcl``
+gave a worst hold slack of -110.6 ps against the flow's +9.4 ps.
+
+Each file keeps the clocks, the uncertainty, the case analysis, the derates,
+the loads and the exceptions with their comments, and adds
+``set_propagated_clock [all_clocks]``, since the block's trees are built. It
+keeps ``set_driving_cell``, because the budgets of "Port timing" assume that
+driver. The cell is named without its library, so each corner's session
+takes it from its own library. The Liberty models are made from a copy
+without the driving cells (``build/views/work``), because the model writer
+counts the clock port's driving cell into every arc.
+
+At the outputs the numbers are up to 42.4 ps tighter than the flow's own
+constraints (20.1 ps at FF). A reference pin shares its clock path with the
+register that launches the output, and the timer earns the pessimism of the
+shared part back, which a plain number cannot do. At the inputs the two agree
+to 0.001 ps.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is one cell, ``dpc_cluster``, in a library named after its mode
+and corner (``dpc_cluster_func_SS`` and so on). It holds setup and hold arcs
+of every input to its clock, rising-edge arcs from the clock to every output
+(the early times in the groups with an ``sdf_cond``), the clock tree delays,
+the minimum period and pulse widths of both clocks, and the pin capacitances.
+Its tables are indexed by the slew at the pin and by the total load, which
+includes the output pin's own capacitance. ``scan_en`` and ``test_mode`` carry
+no arcs, since case analysis holds them in both modes. In shift mode
+the models add the combinational arcs from ``core_rst_n`` to ``cmd_ready``,
+``rsp_valid``, ``fill_tready`` and ``drain_tvalid`` and from ``reg_rst_n`` to
+``reg_ack`` and ``reg_rdata``, because test mode hands the raw resets to the
+logic.
+
+The setup and hold arcs hold the block's derates, while the clock-to-output
+and combinational arcs do not. Timed with 5% early and late derates, as the
+block is, the models gave the flat figures within 1.0 ps (section "Checks of
+the views"), and in a trial without the derates the clock-to-output times
+came out about 5% short. The chip must therefore time the block's instance
+with 5% early and late cell derates and must not derate its checks. No port
+arc passes a macro, so the macros' 10% derates do not reach the models.
+
+The reset pins have setup arcs to the clock at the pin and no hold arcs. In
+the block's own constraints a reset pin is bounded by 909 ps to its first
+synchronizer stage, without the clock latency. The model writer cannot hold
+a bound that ignores the latency, so the chip must set its own bound on the
+wires to the two reset pins.
+
+Parasitics
+~~~~~~~~~~
+
+Sign-off extracts the SS, TT and FF corners with the kit's rules, which hold
+a single model, so its three SPEF files are equal. The views step extracts
+each corner in a session of its own in the same way: the platform's via
+resistances, model 0 of the kit's rules and the router's
+``extract_parasitics``. The three files differ only in the last digits and
+the order of about 130 of their 2.97 million lines, which the threaded
+extraction leaves free.
+
+Abstract
+~~~~~~~~
+
+The LEF abstract gives the outline (186.354 x 133.110 um, class BLOCK), the
+543 signal pins, the supply pins VDD and VSS on their M9 straps, and the
+shapes of every layer grown until they merge, as obstructions. The keep-out
+is obstructed on M1 to M7 in full.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` runs the three checks below and ``make check-views-bad``
+shows each of them refusing a bad copy of its view, made by
+``scripts/check_views_bad.py`` in ``build/h_views``. A refusal target fails
+if the check passes the bad copy, and also if the check fails for any other
+reason than the one planted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - check
+     - make target
+     - what it requires
+   * - SDC read back
+     - ``check-views-sdc``
+     - In a new timer session that loads only the kit's Liberty, the macros'
+       Liberty, the hand-off netlist, SPEF and SDC of a case: no
+       unconstrained endpoint, and the worst setup and hold slack within
+       1 ps of the flow's own constraints timed in the same kind of session
+       on the final netlist and SPEF. Every data port must be timed where the
+       flow times it, the inputs within 1 ps and the outputs never looser by
+       more than 1 ps.
+   * - Liberty against flat timing
+     - ``check-views-lib``
+     - The flat block (hand-off netlist and SPEF) and a wrapper around one
+       instance of the model, under the model's constraints and the same
+       derates. At every data port the slack of the rising and falling setup
+       and hold checks, and for each output that an input reaches without a
+       register the arrival by edge, within 5 ps. The bounds that ignore the
+       clock latency are left out on both sides.
+   * - LEF read back
+     - ``check-views-lef``
+     - The abstract read into the router: class BLOCK and the outline of the
+       specification, every netlist port as a pin on its planned edge and
+       layer (west M4, north and south M5), supply pins only on M8 and M9,
+       and the keep-out square obstructed in full on each of M1 to M7.
+
+The SDC read back gave these worst slacks (ps), with no unconstrained
+endpoint in any case.
+
+========  ==============  ================  =============  ===============
+case      setup, flow     setup, hand-off   hold, flow     hold, hand-off
+========  ==============  ================  =============  ===============
+func SS   13.639          13.639            23.290         23.290
+func TT   118.174         118.174           14.202         14.202
+func FF   174.638         174.637           9.356          9.356
+shift SS  3531.950        3531.951          23.290         23.290
+shift FF  3766.400        3766.400          9.356          9.356
+========  ==============  ================  =============  ===============
+
+The Liberty check compared 2,152 figures of each function model (four a data
+port, less those that neither side times) and 2,304 of each shift model, 148
+of them arrivals through from an input to an output. The largest difference was
+1.0 ps at SS and 0.7 ps at TT and FF, on a setup arc of ``fill_tdata[32]``.
+The LEF check passed with the outline 186.354 x 133.110 um, 543 signal pins
+and the 22.362 um keep-out centered at (62.118, 66.555) um.
+
+=========================  ==========================================================
+refusal target             bad copy and the faults reported
+=========================  ==========================================================
+``check-views-sdc-bad``    the func SS SDC without the ``-max`` output delay of
+                           ``scan_out[0]``: one unconstrained endpoint, and no setup
+                           slack at ``scan_out[0]``
+``check-views-lib-bad``    the func SS model with the setup arc of ``cmd_valid`` 10 ps
+                           later: its rising and falling checks 10.4 and 10.5 ps
+                           apart from the flat block
+``check-views-lef-bad``    the abstract with ``cmd_valid`` moved to the south edge and
+                           the M4 obstructions over the keep-out removed: the pin on
+                           the wrong edge, and the keep-out 0% obstructed on M4
+=========================  ==========================================================
 
 Pins
 ----
 
-=====  =====================================================  =====
-edge   ports                                                  pins
-=====  =====================================================  =====
-west   command link (``cmd_*``, ``rsp_*``), ``core_rst_n``,    228
+=====  =====================================================  =====  =====
+edge   ports                                                  pins   layer
+=====  =====================================================  =====  =====
+west   command link (``cmd_*``, ``rsp_*``), ``core_rst_n``,    228    M4
        register port (``reg_*``, including ``reg_clk``)
-north  fill stream (``fill_*``), drain stream (``drain_*``)    296
-south  ``core_clk``, ``test_mode``, ``scan_en``,               19
+north  fill stream (``fill_*``), drain stream (``drain_*``)    296    M5
+south  ``core_clk``, ``test_mode``, ``scan_en``,               19     M5
        ``scan_in``, ``scan_out``
 east   none                                                   0
-=====  =====================================================  =====
+=====  =====================================================  =====  =====
 
 The west edge faces the control partition, which abuts it, and the north edge
 faces the tile's NoC router. ``core_clk`` enters at the middle of the south
-edge, where the block's clock trunk starts. The pin layers and positions are
-given in the LEF abstract.
+edge, where the block's clock trunk starts, and each chain's ``scan_in`` and
+``scan_out`` pins stand under the strip of the core that the chain covers.
+The pin positions are given in the LEF abstract.
 
 The block uses M1 to M7 for its signals and M8 and M9 for its power meshes
 over its whole area, so chip routing does not cross it.
@@ -62,8 +240,22 @@ Clocks
 
 ``core_clk`` has a period of 909 ps and ``reg_clk`` 5.0 ns, asynchronous to
 each other. In shift mode both run at 10 ns from the same tester edge. The
-block has no clock output. The clock insertion delays are part of the Liberty
-model.
+setup uncertainty is 27 ps and the hold uncertainty 8 ps on both. The block
+has no clock output.
+
+The clock insertion delays are part of the Liberty models. At the rising edge
+and with no slew at the pin, the models give these clock tree delays (ps).
+
+======  =================  =================
+corner  ``core_clk``       ``reg_clk``
+======  =================  =================
+SS      214.5 to 250.7     256.5 to 270.2
+TT      159.7 to 187.4     177.4 to 186.6
+FF      125.9 to 151.3     131.9 to 138.4
+======  =================  =================
+
+``reg_clk`` passes eight delay buffers before its tree, so that its registers
+are clocked near the port registers of ``core_clk``.
 
 Resets
 ------
@@ -86,14 +278,22 @@ register port requester should be reset with ``reg_rst_n``, or present again
 a request that a reg reset has dropped. With ``test_mode`` at 1 the reset pins
 act directly, without the synchronizers.
 
+In function mode the block bounds the wire from each reset pin to its first
+synchronizer stage by one ``core_clk`` period (909 ps) without the clock
+latency, and checks no hold on it. In shift mode the reset pins are timed as data inputs of their clocks
+with the 3.0 ns budgets, and reach the ready, valid and register port outputs
+without a register (section "Timing models").
+
 Port timing
 -----------
 
 Every input goes into a register, the data of the command link and fill
 stream also through the parity check tree, and every output comes from a
 register. The ready and valid outputs pass one AND gate with the synchronized
-reset after their register. The budgets below are measured from the clock at
-the block's pin, and the minimum input delay is 0 on every port.
+reset after their register. The budgets below count from the mean clock
+arrival at the port registers, so the block's clock insertion delay drops out
+of them, and the minimum input delay is 0 on every port. The hand-off SDC
+gives them as delays from the clock at the pin (section "Constraints").
 
 .. list-table::
    :header-rows: 1
@@ -138,12 +338,12 @@ the block's pin, and the minimum input delay is 0 on every port.
 Each input is driven by ``BUFx2_ASAP7_75t_R``. The time left inside is the
 period less the external delay and the 27 ps setup uncertainty, less the
 scan flop's setup (40 ps) for inputs or its clock-to-output (95 ps) for
-outputs. The clock insertion delay to a port register adds to the time of an
-input path and is taken from that of an output path, so the stream outputs are
-the tightest. For hold, the input paths must be longer than the insertion
-delay to their registers plus 8 ps, which the router ensures. The paths from
-the reset pins to their synchronizers, and every path between the two clocks,
-are limited to one ``core_clk`` period.
+outputs. The port registers are held within 30 ps of their mean arrival at
+SS and FF, and the OCV of the clock paths comes on top. For hold, an input
+path must outlast the late arrival at its register less the early mean
+arrival, plus 8 ps and the flop's hold time, which the router ensures. The
+paths from the reset pins to their synchronizers, and every path between the
+two clocks, are limited to one ``core_clk`` period.
 
 Check pairs
 -----------
@@ -166,37 +366,85 @@ block leaves for it, where the lanes run hottest. The keep-out is a square of
 0.12 times the outline width on a side, centered one third of the width from
 the west edge at mid-height (position and size in "dpc_cluster
 specification", section "Keep-out"). Inside it the block has no cells and no
-shapes on M1 to M7. Its M8 and M9 meshes cross it and carry VDD and VSS over
-it. The block reserves no route for the monitor's signals, which are the
+shapes on M1 to M7, and the LEF abstract obstructs it on those layers like
+the rest of the block. Its M8 and M9 meshes cross it and carry VDD and VSS
+over it. The block reserves no route for the monitor's signals, which are the
 chip's to plan.
 
-Supply bumps
-------------
+Scan and test
+-------------
+
+The block is full scan in eight chains, ``scan_in[i]`` to ``scan_out[i]``, of
+866 flops each but the last, which has 865, stitched by location, so their
+order is that of the final netlist. One chain crosses from ``core_clk`` to
+``reg_clk`` through a lockup latch and ends in the register port's flops. The
+macros are not on the chains. They are tested by the memory BIST, started by
+CONTROL bit 0 and read from BIST_RESULT through the register port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - func
+     - shift
+   * - ``test_mode``
+     - 0, static
+     - 1, static
+   * - ``scan_en``
+     - 0
+     - 1, which also opens every clock gate
+   * - clocks
+     - ``core_clk`` 909 ps, ``reg_clk`` 5.0 ns, asynchronous
+     - both 10 ns from the same tester edge
+   * - ``scan_in[7:0]``
+     - ``core_clk`` inputs, 320 ps
+     - ``core_clk`` inputs, 3.0 ns
+   * - ``scan_out[7:1]``
+     - ``core_clk`` outputs, 320 ps
+     - ``core_clk`` outputs, 3.0 ns
+   * - ``scan_out[0]``
+     - ``reg_clk`` output, 320 ps, since chain 0 ends in ``reg_clk`` flops
+     - ``core_clk`` output, 3.0 ns; its model arc is from ``reg_clk``
+   * - resets
+     - through the synchronizers
+     - act directly, timed as data inputs
+   * - views
+     - ``dpc_cluster_func_{SS,TT,FF}.lib`` and ``.sdc``
+     - ``dpc_cluster_shift_{SS,FF}.lib`` and ``.sdc``
+
+Shift runs at 100 MHz, and capture runs at the same clock with ``scan_en`` at
+0 and ``test_mode`` at 1. Both pins are held by case analysis in both modes,
+so no view times ``scan_en`` as it switches between shift and capture, and
+no view covers the capture cycle.
+
+Power and IR drop
+-----------------
 
 The block expects bumps on a 50 um array, VDD and VSS alternating by row and by
 column, with a VDD bump 25 um from the south-west corner in both directions.
 The chip's bump array must land on this grid. The block's IR analysis models
 each bump as feed points on its M9 straps under a 16 um pad and holds the drop
-from there into the block within the specification's limit. The drop in the
-package and in the bumps themselves adds to it and belongs to the chip's
-share.
+from there into the block within the specification's limit.
 
-Scan and test
--------------
+The workload draws 62.6 mW at TT (sign-off's power check, 32.1 mW of it in the
+macros), so the power-virus load taken for IR is 1.25 times that, 78.3 mW on
+the 0.7 V supply. At that load ``make ir-virus`` gives the block's share of the
+3% budget, from the feed points to the cells:
 
-=============  ===============================================================
-port           use
-=============  ===============================================================
-``test_mode``  static, 0 in function and 1 in scan
-``scan_en``    1 while shifting, also the test enable of every clock gate
-``scan_in``    inputs of the eight chains
-``scan_out``   outputs of the eight chains
-=============  ===============================================================
+========  ===============  ========================  ==========================
+rail      worst drop       worst clock cell          left to the chip of 3%
+========  ===============  ========================  ==========================
+VDD       13.8 mV, 1.97%   9.7 mV, 1.38%             1.03 points (7.2 mV)
+VSS       12.9 mV, 1.84%   8.4 mV, 1.21%             1.16 points (8.1 mV)
+========  ===============  ========================  ==========================
 
-The block is full scan in eight chains, ``scan_in[i]`` to ``scan_out[i]``,
-balanced to within one flop and stitched by location, so their order is that
-of the final netlist. Shift runs at 100 MHz with ``core_clk`` and ``reg_clk``
-from the same tester edge, and capture runs at the same clock. One chain
-crosses from ``core_clk`` to ``reg_clk`` through a lockup latch. The macros
-are not on the chains. They are tested by the memory BIST, started by CONTROL
-bit 0 and read from BIST_RESULT through the register port.
+The worst places are the macros' nodes along the north edge. The drop in the
+bumps, the package and the chip's grid above M9 must fit in what is left. The
+clock cells must stay within 2% with it, which leaves the chip at least
+0.62 points (4.3 mV) there.
+
+The maps of both rails at this load are ``doc/ir_vdd.png`` and
+``doc/ir_vss.png``, and ``runs/r07_ir_hot_spots.rst`` gives each hot spot that
+was cleared, with the drop and the timing before and after, and an estimate of
+the skew that the drop at the clock cells adds (3.1 ps at SS).

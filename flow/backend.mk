@@ -15,7 +15,6 @@ route: $(BUILD)/route/dpc_cluster.odb
 eco: $(BUILD)/eco/dpc_cluster.odb
 final: $(BUILD)/final/dpc_cluster.odb $(BUILD)/final/dpc_cluster.png
 gds: $(BUILD)/gds/dpc_cluster.gds
-views: $(BUILD)/views/dpc_cluster.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/dpc_cluster_$(corner).lib)
 
 # clock tree and timing repair
 $(BUILD)/cts/inputs.sha256: flow/cts.tcl $(BACKEND_COMMON) $(BUILD)/place/dpc_cluster.odb FORCE
@@ -63,13 +62,49 @@ $(BUILD)/gds/dpc_cluster.gds: flow/gds.py $(BUILD)/final/dpc_cluster.odb
 	    { tail -n 20 $(BUILD)/gds/gds.log; exit 1; }
 	@tail -n 3 $(BUILD)/gds/gds.log
 
-# hand-off views, one timing corner a session
-$(BUILD)/views/dpc_cluster.lef: $(BUILD)/views/dpc_cluster_SS.lib
-	@test -s $@
+# hand-off views from the final database, one session a step, corner and mode
+VIEW_DIR ?= $(BUILD)/views
+SHIFT_CORNERS ?= SS FF
+VIEW_CASES := $(addprefix func_,$(VIEW_CORNERS)) $(addprefix shift_,$(SHIFT_CORNERS))
+VIEW_FILES := $(addprefix $(VIEW_DIR)/dpc_cluster,.gds .v .lef $(VIEW_CORNERS:%=_%.spef) \
+	$(VIEW_CASES:%=_%.lib) $(VIEW_CASES:%=_%.sdc))
 
-$(BUILD)/views/dpc_cluster_%.lib: flow/views.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(BUILD)/final/dpc_cluster.odb
-	@mkdir -p $(BUILD)/views
-	@echo "layout: views $*"
-	@$(LAYOUT_ENV) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(BUILD)/views/views_$*.log 2>&1 || \
-	    { tail -n 30 $(BUILD)/views/views_$*.log; echo "layout: views $* failed"; exit 1; }
-	@grep "^macro clock pin slew" $(BUILD)/views/views_$*.log | sort -t: -k2 -n | tail -n 1
+views: $(VIEW_FILES)
+	@grep -h "^reference" $(VIEW_DIR)/work/constraints_*.log
+	@grep -h "^macro clock pin slew" $(VIEW_DIR)/work/model_*.log | sort -t: -k2 -n | tail -n 1
+
+# $(call view_step,STEP,MODE,CORNER,LOG)
+define view_step
+	@mkdir -p $(VIEW_DIR)/work
+	@echo "views: $(4)"
+	@$(LAYOUT_ENV) VIEW_STEP=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) $(PNR_RUN) flow/views.tcl \
+	    > $(VIEW_DIR)/work/$(4).log 2>&1 || \
+	    { tail -n 30 $(VIEW_DIR)/work/$(4).log; echo "views: $(4) failed, see $(VIEW_DIR)/work/$(4).log"; exit 1; }
+endef
+
+$(VIEW_DIR)/dpc_cluster.gds: $(BUILD)/gds/dpc_cluster.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/dpc_cluster.v: $(BUILD)/final/dpc_cluster.odb
+	@mkdir -p $(VIEW_DIR)
+	cp $(BUILD)/final/dpc_cluster.v $@
+
+$(VIEW_DIR)/dpc_cluster.lef: flow/views.tcl $(LAYOUT_COMMON) $(BUILD)/final/dpc_cluster.odb
+	$(call view_step,abstract,,,abstract)
+
+# parasitics of one corner, extracted afresh
+$(VIEW_DIR)/dpc_cluster_%.spef: flow/views.tcl $(LAYOUT_COMMON) $(BUILD)/final/dpc_cluster.odb
+	$(call view_step,parasitics,,$*,parasitics_$*)
+
+# the constraints of a mode at a corner, with the timing model made from them
+# $(call view_rules,MODE,CORNER,SDC)
+define view_rules
+$(VIEW_DIR)/dpc_cluster_$(1)_$(2).sdc: flow/views.tcl $(LAYOUT_COMMON) $(3) $(VIEW_DIR)/dpc_cluster_$(2).spef
+	$$(call view_step,constraints,$(1),$(2),constraints_$(1)_$(2))
+
+$(VIEW_DIR)/dpc_cluster_$(1)_$(2).lib: $(VIEW_DIR)/dpc_cluster_$(1)_$(2).sdc
+	$$(call view_step,model,$(1),$(2),model_$(1)_$(2))
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,func,$(corner),$(LAYOUT_SDC))))
+$(foreach corner,$(SHIFT_CORNERS),$(eval $(call view_rules,shift,$(corner),$(LAYOUT_SHIFT_SDC))))
