@@ -18,6 +18,7 @@ R06  r05_second_route.rst     GDS            +22.6       0         +8.6         
 R07  r05_second_route.rst     GDS            +14.8       0         +9.5          0         0    7,318
 R08  r06_full_signoff.rst     sign-off       +11.3       0         +9.4          0         0    7,318
 R09  r07_ir_hot_spots.rst     routed         +9.9        0         +10.7         0         0    7,339
+R10  r08_release.rst          sign-off       +11.3       0         +9.4          0         0    7,318
 ===  =======================  =============  ==========  ========  ============  ========  ===  ==========
 
 R01 gives the synthesis tool's own estimate of the layout with ideal clocks. R03 and R04 rest on
@@ -25,4 +26,4 @@ the netlist of R01 and the constraints of that time. R05 to R08 rest on the RTL 
 fixes of R04. The placed WNS of R06 and R07 is -168 and -60 ps (R05 record); the table gives
 the routed figures of the runs that reached GDS. R09 is a variant of R07 with the core M5
 straps at the 5.4 um pitch of the trial placement, built again on the frozen netlist for the IR
-hot-spot record.
+hot-spot record. R10 is release 1.0, built from a fresh clone.
