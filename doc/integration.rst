@@ -157,7 +157,8 @@ reason than the one planted.
    * - SDC read back
      - ``check-views-sdc``
      - In a new timer session that loads only the kit's Liberty, the macros'
-       Liberty, the hand-off netlist, SPEF and SDC of a case: no
+       Liberty, the hand-off netlist, SPEF and SDC of a case: the SDC read
+       without a warning and without the helper or a reference pin, no
        unconstrained endpoint, and the worst setup and hold slack within
        1 ps of the flow's own constraints timed in the same kind of session
        on the final netlist and SPEF. Every data port must be timed where the
@@ -173,10 +174,11 @@ reason than the one planted.
        clock latency are left out on both sides.
    * - LEF read back
      - ``check-views-lef``
-     - The abstract read into the router: class BLOCK and the outline of the
-       specification, every netlist port as a pin on its planned edge and
-       layer (west M4, north and south M5), supply pins only on M8 and M9,
-       and the keep-out square obstructed in full on each of M1 to M7.
+     - The abstract read into the router without a warning: class BLOCK and
+       the outline of the specification, every netlist port as a pin on its
+       planned edge and layer (west M4, north and south M5), supply pins only
+       on M8 and M9, and the keep-out square obstructed in full on each of M1
+       to M7.
 
 The SDC read back gave these worst slacks (ps), with no unconstrained
 endpoint in any case.
