@@ -52,8 +52,15 @@ mutants caught, all / control               29 of 30, 20 of 20
 coverage, lines / branches                  100% / 100%
 ==========================================  ===============================
 
-A second run of the sign-off command on the same build, with ``--record``, renewed
-``runs/signoff.csv``. Its figures equal those of the file that the release run was held to.
+A second run of the sign-off command on the same build, with ``--record`` and the limits that
+now hold the frozen outline, ended::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dpc_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The file that it wrote is byte for byte the committed ``runs/signoff.csv``, which the release
+run was held to, so the record stands as committed.
 
 Not run here: the variant of R09 and the drop-to-skew estimate (``make ir-skew``), which judge
 nothing, and ``make ir-maps``, whose pictures come from the same 1.25x voltages. Every figure
