@@ -21,29 +21,18 @@ if {![file exists $database]} {
 
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir .. flow settings.tcl]
+source [file join [file dirname [file normalize [info script]]] corner_liberty.tcl]
 set sdc_file [expr {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne "" ? $::env(SDC_FILE) : "constraints/func.sdc"}]
 if {[info exists ::env(THREADS)]} {
     set_thread_count $::env(THREADS)
 }
 
-# one library a group and threshold, the oldest where the kit has two
+# the kit's views at the corner
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-foreach vt {R L SL} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-        set found [lsort [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${lib_corner}_nldm_*]]
-        if {[llength $found] == 0} {
-            puts "FAIL no $group ${vt}VT library at $lib_corner"
-            exit 2
-        }
-        read_liberty [lindex $found 0]
-    }
-}
-foreach macro [list $element_macro $scale_macro] {
-    read_liberty $platform_dir/lib/NLDM/$macro.lib
-}
+read_corner_liberty $lib_corner
 
 if {[file extension $database] eq ".def"} {
     read_def $database

@@ -27,6 +27,7 @@ foreach name $inputs {
 
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir .. flow settings.tcl]
+source [file join [file dirname [file normalize [info script]]] corner_liberty.tcl]
 if {[info exists ::env(THREADS)]} {
     set_thread_count $::env(THREADS)
 }
@@ -122,19 +123,7 @@ proc read_checked_sdc {side dropped} {
 
 # flat: the block's own timing with the constraints that the model was made from
 if {$role eq "flat"} {
-    foreach vt {R L SL} {
-        foreach group {AO INVBUF OA SEQ SIMPLE} {
-            set found [lsort [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${lib_corner}_nldm_*]]
-            if {[llength $found] == 0} {
-                puts "FAIL no $group ${vt}VT library at $lib_corner"
-                exit 2
-            }
-            read_liberty [lindex $found 0]
-        }
-    }
-    foreach macro [list $element_macro $scale_macro] {
-        read_liberty $platform_dir/lib/NLDM/$macro.lib
-    }
+    read_corner_liberty $lib_corner
     read_verilog $::env(CHECK_NETLIST)
     link_design $design
     read_spef $::env(CHECK_SPEF)

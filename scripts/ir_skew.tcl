@@ -18,29 +18,18 @@ if {$corner ni {SS FF}} {
 set clock_name core_clk
 
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+source [file join [file dirname [file normalize [info script]]] corner_liberty.tcl]
 set sdc_file [expr {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne "" ? $::env(SDC_FILE) : "constraints/func.sdc"}]
 if {[info exists ::env(THREADS)]} {
     set_thread_count $::env(THREADS)
 }
 
-# one library a group and threshold, the oldest where the kit has two
+# the kit's views at the corner
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-foreach vt {R L SL} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-        set found [lsort [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*]]
-        if {[llength $found] == 0} {
-            puts "FAIL no $group ${vt}VT library at $corner"
-            exit 2
-        }
-        read_liberty [lindex $found 0]
-    }
-}
-foreach macro [list $element_macro $scale_macro] {
-    read_liberty $platform_dir/lib/NLDM/$macro.lib
-}
+read_corner_liberty $corner
 read_db $::env(IR_SKEW_DB)
 # port budgets count from the tree's arrival, as in the flow after the tree
 set ::clock_tree_built 1
