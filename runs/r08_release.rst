@@ -65,3 +65,8 @@ run was held to, so the record stands as committed.
 Not run here: the variant of R09 and the drop-to-skew estimate (``make ir-skew``), which judge
 nothing, and ``make ir-maps``, whose pictures come from the same 1.25x voltages. Every figure
 that involves the SRAM macros rests on their typical-only models and is an estimate.
+
+The commits after ``5722bb9`` change documents, the help text and the tool notes, and let the
+skew check, the drop-to-skew estimate and the two view checks share one procedure that reads a
+corner's libraries. Those four were run again on the release build and gave the same figures and
+refusals.
