@@ -11,6 +11,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/ir.mk
 -include scripts/views.mk
+include eco/eco.mk
 
 # design
 DESIGN := design.json
