@@ -26,6 +26,7 @@ BENCH_FILES := $(call query,.bench.files)
 BENCH_INCLUDES := $(call query,.bench.inc)
 BENCH_DEFINES := $(call query,.bench.defines)
 BENCH_TIMESCALE := $(call query,.bench.timescale)
+BENCH_HEADERS := $(sort $(foreach dir,$(BENCH_INCLUDES),$(wildcard $(dir)/*.svh)))
 PERIOD_NS := $(call query,.clocks[0].period_ns)
 MODELS := $(sort $(wildcard tb/models/*.sv))
 LANES ?= 4
@@ -97,7 +98,7 @@ $(LINT_DIR)/clean: $(LINT_DIR)/rtl.f
 # bench runs of the design description, each with the first clock's period last
 sim: $(SIM_DIR)/passed
 
-$(SIM_DIR)/inputs.sha256: $(DESIGN) $(RTL_FILES) $(MODELS) $(BENCH_FILES) tools/tools.mk FORCE
+$(SIM_DIR)/inputs.sha256: $(DESIGN) $(RTL_FILES) $(MODELS) $(BENCH_FILES) $(BENCH_HEADERS) tools/tools.mk FORCE
 	$(call content_hash,$@,$(filter-out FORCE,$^),$(BENCH_TOP) $(PERIOD_NS) $(BENCH_TIMESCALE) $(TOOL_VERSIONS))
 
 $(SIM_DIR)/bench.f: $(SIM_DIR)/inputs.sha256
