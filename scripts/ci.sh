@@ -35,6 +35,13 @@ step floorplan_refuses_bad make check-floorplan-bad
 step equivalence make equiv EQUIV_NETLIST="$build/place/dpc_cluster.v" EQUIV_DIR="$build/place/equiv"
 step early signoff run signoff/dpc_cluster.toml --early "$build/place/dpc_cluster.def" --out "$build/signoff/ci_early"
 
+# release 1.1: the bench, coverage and mutants on the patched copy, and the wrap proof
+step eco_source make eco-source
+step eco_function signoff run signoff/dpc_cluster_eco.toml --only lock,design,bench,mutants,coverage \
+    --out "$build/signoff/ci_eco_function"
+step eco_proof make -C "$build/release11/src" proof-busy-wrap
+step eco_proof_refuses_bad make -C "$build/release11/src" proof-busy-wrap-bad
+
 echo
 [ -n "$failures" ] && echo "ci: failed:$failures"
 echo "$passed passed, $failed failed"

@@ -25,7 +25,7 @@ step() {
     failures="$failures $name"
     echo "signoff: $name FAILED in $((SECONDS - start)) s, see $log"
   fi
-  grep -E "^(SIGNOFF|latency|ir_virus|check_views|skew|port|clock_drop|slvt|scan|xcheck)" "$log" | sed 's/^/    /'
+  grep -E "^(SIGNOFF|latency|ir_virus|check_views|skew|port|clock_drop|slvt|scan|xcheck|eco|final|equiv|PASS|FAIL)" "$log" | sed 's/^/    /'
 }
 
 # a failed stage leaves nothing to judge, so the run stops there
@@ -46,6 +46,25 @@ step xcheck make xcheck
 step checks_refuse_bad make checks-bad
 step views_refuse_bad make check-views-bad
 step ir_virus_refuses_bad make ir-virus-bad IR_SIGNOFF="$out"
+
+# release 1.1: the ECO on the 1.0 database, its own sign-off and the same checks
+eco="$build/release11"
+eco_out="$build/signoff/dpc_cluster_eco"
+step eco_layout make eco-layout eco-views
+step eco_command signoff run signoff/dpc_cluster_eco.toml -j "$threads" --out "$eco_out" ${SIGNOFF_FLAGS:-}
+step eco_equiv make eco-equiv
+step eco_ir_virus make ir-virus IR_LAYOUT="$eco/final/dpc_cluster" IR_SIGNOFF="$eco_out" IR_VIRUS_DIR="$eco/ir_virus"
+step eco_views make eco-check-views
+step eco_skew make check-skew SKEW_DB="$eco/final/dpc_cluster.odb" SKEW_SPEF="$eco/final/dpc_cluster.spef" CHECKS_DIR="$eco/checks"
+step eco_clock_drop make check-clock-drop IR_DEF="$eco/final/dpc_cluster.def" \
+    IR_VOLTAGES="$eco_out/ir/VDD.voltage.csv $eco_out/ir/VSS.voltage.csv"
+step eco_slvt make check-slvt SLVT_DESIGN="$eco/final/dpc_cluster.v"
+step eco_scan_shift make scan-shift SCAN_NETLIST="$eco/final/dpc_cluster.v" SCAN_CHAINS="$eco/scan/scan_chains.txt" \
+    CHECKS_DIR="$eco/checks"
+step eco_checkers make -C "$eco/src" sim-checkers
+step eco_xcheck make -C "$eco/src" xcheck
+step eco_proof make -C "$eco/src" proof-busy-wrap
+step eco_proof_refuses_bad make -C "$eco/src" proof-busy-wrap-bad
 
 echo
 [ -n "$failures" ] && echo "signoff: failed:$failures"
