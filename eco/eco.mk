@@ -95,14 +95,23 @@ $(ECO_BUILD)/gds/dpc_cluster.gds: flow/gds.py $(ECO_BUILD)/final/dpc_cluster.odb
 	    { tail -n 20 $(ECO_BUILD)/gds/gds.log; exit 1; }
 	@tail -n 3 $(ECO_BUILD)/gds/gds.log
 
-# what the ECO is read by before sign-off: clock arrival of the new flops, paths through
-# the added cells, and the picture round the register block
-eco-report: $(ECO_BUILD)/eco/report/summary.txt $(ECO_BUILD)/eco/register_block.png
+# what the ECO is read by before sign-off: the read_hold ends in 1.0 and after, clock arrival
+# of the new flops, paths through the added cells, and the picture round the register block
+eco-report: $(ECO_BUILD)/report/before/summary.txt $(ECO_BUILD)/report/after/summary.txt $(ECO_BUILD)/eco/register_block.png
 
-$(ECO_BUILD)/eco/report/summary.txt: eco/report.tcl $(ECO_BUILD)/eco/dpc_cluster.odb
-	@$(ECO_ENV) ECO_REPORT_STAGE=eco $(PNR_RUN) eco/report.tcl > $(ECO_BUILD)/eco/report.log 2>&1 || \
-	    { tail -n 30 $(ECO_BUILD)/eco/report.log; exit 1; }
-	@cat $@
+# $(call eco_report,DATABASE,FOLDER,ADDED)
+define eco_report
+	@mkdir -p $(2)
+	@$(ECO_ENV) ECO_REPORT_DB=$(1) ECO_REPORT_OUT=$(2) ECO_REPORT_ADDED=$(3) $(PNR_RUN) eco/report.tcl > $(2)/report.log 2>&1 || \
+	    { tail -n 30 $(2)/report.log; exit 1; }
+	@sed "s/^/$(notdir $(patsubst %/,%,$(2))): /" $(2)/summary.txt
+endef
+
+$(ECO_BUILD)/report/before/summary.txt: eco/report.tcl $(ECO_START)
+	$(call eco_report,$(ECO_START),$(dir $@),)
+
+$(ECO_BUILD)/report/after/summary.txt: eco/report.tcl $(ECO_BUILD)/final/dpc_cluster.odb
+	$(call eco_report,$(ECO_BUILD)/final/dpc_cluster.odb,$(dir $@),$(ECO_BUILD)/eco/added.txt)
 
 $(ECO_BUILD)/eco/register_block.png: eco/picture.tcl $(ECO_BUILD)/final/dpc_cluster.odb
 	@$(PICTURE_ENV) BUILD_DIR=$(ECO_BUILD) PICTURE_PNG=$@ $(OPENROAD) -no_init -exit eco/picture.tcl \

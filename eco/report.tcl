@@ -1,28 +1,19 @@
 source [file join [file dirname [info script]] .. flow corners.tcl]
 
-set stage $::env(ECO_REPORT_STAGE)
-read_db $build_dir/$stage/$design.odb
+# the database, the folder of the reports, and the list of added cells, empty for 1.0
+read_db $::env(ECO_REPORT_DB)
+set out $::env(ECO_REPORT_OUT)
+set list $::env(ECO_REPORT_ADDED)
 set ::clock_tree_built 1
 read_modes
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set out $build_dir/$stage/report
 file mkdir $out
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/$design.spef
 read_spef $out/$design.spef
-
-set list $build_dir/$stage/added.txt
-if {![file exists $list]} {
-    set list $build_dir/scan/added.txt
-}
-set file [open $list]
-set added [lmap name [split [string trim [read $file]] "\n"] { $block findInst $name }]
-close $file
-set flops [lmap inst $added { if {![string match SDFH* [[$inst getMaster] getName]]} continue; set inst }]
-set added_pins [get_pins -of_objects [get_cells [lmap inst $added { $inst getName }]]]
 
 # arrival of the rising clock edge at a clock pin in ps, midway between early and late
 proc arrival_ps {pin scene} {
@@ -33,8 +24,42 @@ proc arrival_ps {pin scene} {
     expr {($early + $late) / 2}
 }
 
-# new flops against the old sinks of their leaves
+# the ends whose logic the ECO changed, in 1.0 and after
 set lines {}
+set read_hold [get_pins -of_objects [get_cells u_reg_cdc/read_hold*] -filter "direction == input && name == D"]
+if {[llength $read_hold] != 32} {
+    error "[llength $read_hold] D pins of read_hold found"
+}
+proc worst_to {pins kind scene} {
+    with_output_to_variable text {report_checks -path_delay $kind -scenes $scene -to $pins -format end -digits 1}
+    set values {}
+    foreach line [split $text "\n"] {
+        if {[regexp {\s([-0-9.]+)\s+\((MET|VIOLATED)\)$} $line -> value]} {
+            lappend values $value
+        }
+    }
+    if {[llength $values] == 0} {
+        error "no $kind path to [llength $pins] pins in $scene"
+    }
+    tcl::mathfunc::min {*}$values
+}
+foreach scene $scenes {
+    lappend lines [format "read_hold %s: setup %.1f ps, hold %.1f ps" $scene \
+        [worst_to $read_hold max $scene] [worst_to $read_hold min $scene]]
+}
+
+set added {}
+if {$list ne ""} {
+    set file [open $list]
+    set added [lmap name [split [string trim [read $file]] "\n"] { $block findInst $name }]
+    close $file
+}
+set flops [lmap inst $added { if {![string match SDFH* [[$inst getMaster] getName]]} continue; set inst }]
+if {[llength $added] > 0} {
+    set added_pins [get_pins -of_objects [get_cells [lmap inst $added { $inst getName }]]]
+}
+
+# new flops against the old sinks of their leaves
 foreach scene {slow fast} {
     set leaves [dict create]
     foreach flop $flops {
@@ -56,6 +81,10 @@ foreach scene {slow fast} {
 
 # worst paths through the added cells, each mode and corner
 foreach scene $scenes {
+    lappend lines [format "design %s: setup %.1f ps, hold %.1f ps" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    if {[llength $added] == 0} {
+        continue
+    }
     report_checks -path_delay max -scenes $scene -through $added_pins -group_path_count 3 -format full_clock_expanded \
         -fields {fanout cap slew} -digits 1 > $out/setup_$scene.rpt
     report_checks -path_delay min -scenes $scene -through $added_pins -group_path_count 3 -format full_clock_expanded \
@@ -76,7 +105,6 @@ foreach scene $scenes {
         lassign [lindex [lsort -real -index 1 $ends] 0] end value
         lappend lines [format "paths %s, %s: worst slack %.1f ps, at %s" $scene $kind $value $end]
     }
-    lappend lines [format "design %s: setup %.1f ps, hold %.1f ps" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
 set file [open $out/summary.txt w]
 puts $file [join $lines "\n"]
