@@ -805,11 +805,11 @@ Budgets
      - about 570 ps after the access (estimate)
      - derived below
    * - static IR drop, each rail
-     - 2.4% at workload power (16.8 mV)
-     - 3% at 1.25 times the workload power
+     - 2.4% at the power virus (16.8 mV)
+     - 3% at 1.25 times the power virus
    * - drop at clock buffers and gates
-     - 1.6% at workload power (11.2 mV)
-     - 2% at 1.25 times the workload power
+     - 1.6% at the power virus (11.2 mV)
+     - 2% at 1.25 times the power virus
    * - core clock skew
      - 80 ps
      - limit of this specification
@@ -837,13 +837,17 @@ model and is derated by 10% to 240 ps. The crossbar register then leaves
 to 90 um of wire from the channel mouth. This figure rests on the typical-only
 model and is an estimate.
 
-IR drop. Static drop scales with the current, so 3% at 1.25 times the workload
-power is 2.4% at the workload power, which is 16.8 mV of the 0.70 V nominal
-supply. The clock buffers and gates may drop 2% at 1.25 times, which is 1.6%
-(11.2 mV) at the workload power. Clock cells stand in every part of the block,
-so the grid is designed to 1.6% everywhere and the 2.4% limit follows. At
-about 85 mW and 0.70 V each rail carries about 121 mA, about 20 mA for each of
-its six bumps, over about 0.025 mm2, which is 3.4 W/mm2.
+IR drop. The power virus is the testbench's workload run (``+test=workload``),
+in which all four lanes compute on random data while both streams move. The
+element banks that the lanes read are accessed in nearly every cycle of it,
+the fill, drain and scale banks less often, so its power with each macro held
+at least at its figure below is the load of the IR budget. Static drop scales with the current, so 3%
+at 1.25 times the power virus is 2.4% at its own power, which is 16.8 mV of the
+0.70 V nominal supply. The clock buffers and gates may drop 2% at 1.25 times,
+which is 1.6% (11.2 mV) at the power virus. Clock cells stand in every part of
+the block, so the grid is designed to 1.6% everywhere and the 2.4% limit
+follows. At about 85 mW and 0.70 V each rail carries about 121 mA, about 20 mA
+for each of its six bumps, over about 0.025 mm2, which is 3.4 W/mm2.
 
 Skew. The port registers form two groups far apart, about 150 on the command
 link in the west column and about 300 on the streams in the bank-port band.
@@ -857,4 +861,8 @@ Macro power. Both macro timing views charge 1.345 pJ on each clock edge, which
 is 2.96 mW at an access every cycle, and the IR analysis adds its own figure on
 top. The analysis therefore adds 0.1 mW to each 256x64 and 1.5 mW to each
 256x32, so that every macro draws at least its figure and none draws its own
-power twice. In the IR analysis the ten macros then draw about 33 mW.
+power twice. In the IR analysis the ten macros then draw about 33 mW. A bank
+that the measured window of the workload does not access in every cycle can
+still fall below its figure, so the IR run at 1.25 times raises each macro to
+at least its figure before the factor, and fails on a macro whose figure or
+power is missing.

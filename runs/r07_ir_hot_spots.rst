@@ -27,9 +27,10 @@ The run took 11 s and passed::
     ir_virus: pass, every rail within 3.0% and every clock cell within 2.0% of 0.7 V
 
 VSS reads what sign-off's 1.47% at workload power gives when scaled. VDD reads 1.97% against
-the 1.64% scaled from sign-off's 1.31%, and the difference lies at the macros. The solution joins
-each macro to the grid at a single node, which takes the macro's whole current, and the router's
-solver and sign-off's treat that node differently. A single run in OpenROAD on the final DEF, with
+the 1.64% scaled from sign-off's 1.31%, and the difference lies at the macros. The router's solver
+spreads each macro's current evenly along the macro's M4 supply stripes and gives the worst node of
+those stripes (run R11, ``runs/r09_power_virus.rst``, which solved the solver's own network again),
+and sign-off's solver treats the macros differently. A single run in OpenROAD on the final DEF, with
 the same powers and feed points, read 1.51% and 1.59%, and there the standard cells' drops agreed
 with the router's to within 2% at the median. The maps of both rails from this run are
 ``doc/ir_vdd.png`` and ``doc/ir_vss.png`` (``make ir-maps``).
@@ -58,7 +59,7 @@ four lane gates read 0.82 to 1.29% on VDD before the fix and 0.74 to 0.99% after
 
 Macro pins. The five worst places of each rail are the macros' nodes along the north edge, and
 the halved core pitch does not touch them, since the macro grids keep their own straps. The
-solution feeds each macro's whole current through a single node, and the scale banks draw the
+solution spreads each macro's current along its M4 supply stripes, and the scale banks draw the
 most for their width (2.4 mW each with their addition, on half an element bank's width). The
 margin left is a point on VDD, so no change was made.
 
@@ -175,7 +176,7 @@ Left unchecked
 
 - The power is the workload's table times 1.25, not a power-virus vector. Sign-off's own IR
   check stays at 2.4% of the workload power.
-- Each macro is a single node of the solution, and its power rests on typical-only views and
+- Each macro's current is spread evenly along its supply stripes, and its power rests on typical-only views and
   the limits file's additions, so the macro figures, which set both rails' worst drop, are
   estimates. The OpenROAD run that gave 1.51% and 1.59% was a single check, not a project target.
 - The variant's power is mapped from R07's table, and the variant's own workload power was not

@@ -19,6 +19,7 @@ R07  r05_second_route.rst     GDS            +14.8       0         +9.5         
 R08  r06_full_signoff.rst     sign-off       +11.3       0         +9.4          0         0    7,318
 R09  r07_ir_hot_spots.rst     routed         +9.9        0         +10.7         0         0    7,339
 R10  r08_release.rst          sign-off       +11.3       0         +9.4          0         0    7,318
+R11  r09_power_virus.rst      IR on R10      +11.3       0         +9.4          0         0    7,318
 ===  =======================  =============  ==========  ========  ============  ========  ===  ==========
 
 R01 gives the synthesis tool's own estimate of the layout with ideal clocks. R03 and R04 rest on
@@ -26,4 +27,6 @@ the netlist of R01 and the constraints of that time. R05 to R08 rest on the RTL 
 fixes of R04. The placed WNS of R06 and R07 is -168 and -60 ps (R05 record); the table gives
 the routed figures of the runs that reached GDS. R09 is a variant of R07 with the core M5
 straps at the 5.4 um pitch of the trial placement, built again on the frozen netlist for the IR
-hot-spot record. R10 is release 1.0, built from a fresh clone.
+hot-spot record. R10 is release 1.0, built from a fresh clone. R11 is the 1.25x IR run of the
+power virus on the layout and sign-off of R10, with each macro held to its figure, so its other
+figures are those of R10.

@@ -15,12 +15,18 @@ IR_VIRUS_MATCH ?= strict
 IR_VIRUS_DIR ?= $(BUILD)/ir_virus
 IR_BAD_DIR ?= $(BUILD)/ir_virus_bad
 IR_BAD_MARGIN ?= 8
-IR_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+IR_MACRO_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 
-# $(call ir_virus_run,DATABASE,DEF,DIR,TABLE,REPORT,MATCH)
+# each macro is raised to at least its figure before the scale; the figures
+# are the specification's macro power for IR (section Budgets), every bank
+# accessed every cycle
+IR_MACRO_FIGURES ?= fakeram_256x64=3.0 fakeram7_256x32=1.5
+
+# $(call ir_virus_run,DATABASE,DEF,DIR,TABLE,REPORT,MATCH[,FIGURES])
 ir_virus_run = mkdir -p $(3) && \
 	python3 scripts/ir_virus.py power --table $(4) --report $(5) --limits $(IR_LIMITS) --sources $(IR_SOURCES) \
-	    --def $(2) --match $(6) --scale $(IR_VIRUS_SCALE) --dir $(3) && \
+	    --def $(2) --match $(6) --scale $(IR_VIRUS_SCALE) --dir $(3) \
+	    $(addprefix --figure ,$(if $(7),$(7),$(IR_MACRO_FIGURES))) $(addprefix --macro-lef ,$(IR_MACRO_LEFS)) && \
 	{ IR_DB=$(1) IR_DIR=$(3) THREADS=$(THREADS) $(PNR_RUN) scripts/ir_virus.tcl > $(3)/ir_virus.log 2>&1 || \
 	    { grep "^FAIL" $(3)/ir_virus.log || tail -n 20 $(3)/ir_virus.log; echo "FAIL IR run, see $(3)/ir_virus.log"; false; }; } && \
 	python3 scripts/ir_virus.py summary --dir $(3) --def $(2) $(addprefix --clock-port ,$(CHECK_CLOCK_PORTS)) \
@@ -30,11 +36,11 @@ ir_virus_run = mkdir -p $(3) && \
 refused = if grep -qE "$(2)" $(1); then grep -E "^FAIL" $(1); echo "ir_virus refuses $(3)"; \
 	else tail -n 20 $(1); echo "ir_virus failed on $(3) for another reason"; exit 1; fi
 
-.PHONY: ir-virus ir-virus-bad ir-maps ir-place ir-skew
+.PHONY: ir-virus ir-virus-bad ir-macro-bound ir-maps ir-place ir-skew
 
-# static IR of both rails at 1.25 times the workload power
+# static IR of both rails at 1.25 times the power virus, which is the workload
 ir-virus:
-	@echo "ir_virus: $(IR_LAYOUT).odb at $(IR_VIRUS_SCALE) x the power of $(IR_TABLE)"
+	@echo "ir_virus: $(IR_LAYOUT).odb at $(IR_VIRUS_SCALE) x the power of $(IR_TABLE), each macro at least its figure ($(IR_MACRO_FIGURES) mW)"
 	@$(call ir_virus_run,$(IR_LAYOUT).odb,$(IR_LAYOUT).def,$(IR_VIRUS_DIR),$(IR_TABLE),$(IR_REPORT),$(IR_VIRUS_MATCH))
 
 # a copy of the layout with the M5 straps cut round the keep-out must fail on
@@ -46,6 +52,9 @@ $(IR_BAD_DIR)/cut/dpc_cluster.odb: $(IR_LAYOUT).odb scripts/ir_cut_m5.tcl
 	@grep "^cut:" $(IR_BAD_DIR)/cut.log
 
 IR_DROP_FAULT = ^FAIL (VDD|VSS): (drop|clock cell drop)
+
+# every figure but the first
+IR_BAD_FIGURES = $(wordlist 2,$(words $(IR_MACRO_FIGURES)),$(IR_MACRO_FIGURES))
 
 ir-virus-bad: $(IR_BAD_DIR)/cut/dpc_cluster.odb
 	@if ( $(call ir_virus_run,$<,$(IR_LAYOUT).def,$(IR_BAD_DIR)/cut,$(IR_TABLE),$(IR_REPORT),strict) ) \
@@ -75,6 +84,28 @@ ir-virus-bad: $(IR_BAD_DIR)/cut/dpc_cluster.odb
 	@if IR_DB=$(IR_LAYOUT).odb IR_DIR=$(IR_BAD_DIR)/router THREADS=$(THREADS) $(PNR_RUN) scripts/ir_virus.tcl \
 	    > $(IR_BAD_DIR)/router.log 2>&1; then echo "the IR run passed a power list of no instance"; exit 1; fi
 	@$(call refused,$(IR_BAD_DIR)/router.log,^FAIL 1 instances of the power list are not in,a power list naming no instance in the router)
+	@awk -F'\t' 'NR == FNR { drop[$$1]; next } !($$1 in drop)' tests/cases/ir/macro_dropped.txt $(IR_TABLE) \
+	    > $(IR_BAD_DIR)/macro_dropped.tsv
+	@[ $$(( $$(wc -l < $(IR_TABLE)) - $$(wc -l < $(IR_BAD_DIR)/macro_dropped.tsv) )) -eq 1 ] || \
+	    { echo "FAIL tests/cases/ir/macro_dropped.txt names no row of $(IR_TABLE)"; exit 1; }
+	@if ( $(call ir_virus_run,$(IR_LAYOUT).odb,$(IR_LAYOUT).def,$(IR_BAD_DIR)/macro_dropped,$(IR_BAD_DIR)/macro_dropped.tsv,$(IR_REPORT),strict) ) \
+	    > $(IR_BAD_DIR)/macro_dropped.log 2>&1; then echo "ir_virus passed a power table without a macro's row"; exit 1; fi
+	@$(call refused,$(IR_BAD_DIR)/macro_dropped.log,^FAIL macro .* has no row in,a power table without a macro's row)
+	@if ( $(call ir_virus_run,$(IR_LAYOUT).odb,$(IR_LAYOUT).def,$(IR_BAD_DIR)/no_figure,$(IR_TABLE),$(IR_REPORT),strict,$(IR_BAD_FIGURES)) ) \
+	    > $(IR_BAD_DIR)/no_figure.log 2>&1; then echo "ir_virus passed macros without a figure"; exit 1; fi
+	@$(call refused,$(IR_BAD_DIR)/no_figure.log,^FAIL macro .* has no figure,a macro without a figure)
+	@mkdir -p $(IR_BAD_DIR)/router_macro
+	@: > $(IR_BAD_DIR)/router_macro/power.tsv
+	@cp tests/cases/ir/sources.tsv $(IR_BAD_DIR)/router_macro/sources.tsv
+	@if IR_DB=$(IR_LAYOUT).odb IR_DIR=$(IR_BAD_DIR)/router_macro THREADS=$(THREADS) $(PNR_RUN) scripts/ir_virus.tcl \
+	    > $(IR_BAD_DIR)/router_macro.log 2>&1; then echo "the IR run passed macros at 0 mW"; exit 1; fi
+	@$(call refused,$(IR_BAD_DIR)/router_macro.log,^FAIL [0-9]+ macros have no power above 0,macros at 0 mW in the router)
+
+# the drop at the macros bounded from their pins, vias and straps, on the
+# voltages of make ir-virus
+ir-macro-bound:
+	@python3 scripts/ir_macro_bound.py --def $(IR_LAYOUT).def $(addprefix --lef ,$(IR_MACRO_LEFS)) --run $(IR_VIRUS_DIR) \
+	    | tee $(IR_VIRUS_DIR)/macro_bound.txt
 
 # maps of both rails from the voltages of make ir-virus
 IR_MAP = python3 scripts/ir_map.py --def $(IR_LAYOUT).def $(addprefix --lef ,$(IR_MACRO_LEFS)) --convert $(CONVERT)

@@ -67,6 +67,38 @@ def read_macro_additions(path):
     return {master: number(value, f"{path} macro_mw.{master}") for master, value in additions.items()}
 
 
+def read_macro_masters(paths):
+    """Masters of class BLOCK in the macro LEFs."""
+    masters = set()
+    for path in paths:
+        need_file(path)
+        name = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if words[:1] == ["MACRO"] and len(words) > 1:
+                    name = words[1]
+                elif words[:2] == ["CLASS", "BLOCK"] and name:
+                    masters.add(name)
+    if not masters:
+        fail(f"no macro of class BLOCK in {' '.join(paths)}", 2)
+    return masters
+
+
+def read_figures(texts):
+    figures = {}
+    for text in texts:
+        master, equals, value = text.partition("=")
+        if not equals or not master:
+            fail(f"macro figure {text!r} is not MASTER=MW", 2)
+        if master in figures:
+            fail(f"macro figure of {master} given twice", 2)
+        figures[master] = number(value, f"macro figure of {master}")
+        if not figures[master] > 0:
+            fail(f"macro figure of {master} is {figures[master]} mW, not above 0", 2)
+    return figures
+
+
 def read_table(path):
     need_file(path)
     rows = {}
@@ -161,18 +193,42 @@ def prepare(arguments):
     additions = read_macro_additions(arguments.limits)
     rows = read_table(arguments.table)
     points = read_sources(arguments.sources)
+    figures = read_figures(arguments.figure or [])
+    macro_masters = read_macro_masters(arguments.macro_lef)
     need_file(arguments.def_file)
     cells = read_def(arguments.def_file)[0]
     if not cells:
         fail(f"{arguments.def_file} holds no components", 2)
 
+    # every macro needs its figure and its own row, whatever the matching
+    macros = {name: master for name, master in cells.items()
+              if master in macro_masters or master in figures or master in additions}
+    if not macros:
+        fail(f"{arguments.def_file} holds no macro of {' '.join(sorted(macro_masters))}", 2)
+    for name, master in sorted(macros.items()):
+        if master not in figures:
+            fail(f"macro {name} ({master}) has no figure", 2)
+        if name not in rows:
+            fail(f"macro {name} ({master}) has no row in {arguments.table}", 2)
+        if rows[name][0] != master:
+            fail(f"macro {name} is {master} in {arguments.def_file} but {rows[name][0]} in {arguments.table}", 2)
+
     table_mw = 1e3 * sum(watts for _, watts in rows.values())
     added = {master: 0 for master in additions}
     powers = {}
+    macro_rows = []
+    raised_mw = 0.0
     for instance, (cell, watts) in rows.items():
+        window_w = watts
         if cell in additions:
             watts += 1e-3 * additions[cell]
             added[cell] += 1
+        if instance in macros:
+            taken_w = max(watts, 1e-3 * figures[cell])
+            raised_mw += 1e3 * (taken_w - watts)
+            macro_rows.append((instance, cell, 1e3 * window_w, additions.get(cell, 0.0), figures[cell],
+                               1e3 * taken_w, 1e3 * arguments.scale * taken_w))
+            watts = taken_w
         powers[instance] = arguments.scale * watts
     missing = [master for master, count in added.items() if count == 0]
     if missing:
@@ -181,6 +237,7 @@ def prepare(arguments):
     base_mw = table_mw + additions_mw
     if abs(base_mw - report_mw) > 0.01 * report_mw:
         fail(f"the table with its macro additions holds {base_mw:.2f} mW, the report {report_mw:.2f} mW")
+    unused = sorted(set(figures) - set(macros.values()))
 
     matched, match = match_rows(powers, cells, {name: cell for name, (cell, _) in rows.items()}, arguments.match)
     if arguments.match == "strict" and match["rows_without_instance"]:
@@ -197,6 +254,10 @@ def prepare(arguments):
     with open(work / "power.tsv", "w") as out:
         for instance, watts in matched.items():
             out.write(f"{instance}\t{watts!r}\n")
+    with open(work / "macros.tsv", "w") as out:
+        out.write("instance\tmaster\twindow_mw\taddition_mw\tfigure_mw\ttaken_mw\tscaled_mw\n")
+        for row in sorted(macro_rows):
+            out.write("\t".join(row[:2]) + "".join(f"\t{value:.4f}" for value in row[2:]) + "\n")
     with open(work / "sources.tsv", "w") as out:
         for net, layer, x, y in points:
             out.write(f"{net}\t{layer}\t{x:.3f}\t{y:.3f}\n")
@@ -205,16 +266,24 @@ def prepare(arguments):
         "table_mw": table_mw,
         "additions_mw": additions_mw,
         "rows": len(rows),
+        "raised_mw": raised_mw,
+        "virus_mw": report_mw + raised_mw,
         "scale": arguments.scale,
-        "target_mw": arguments.scale * report_mw,
+        "target_mw": arguments.scale * (report_mw + raised_mw),
         "match": match,
     }
     with open(work / "basis.json", "w") as out:
         json.dump(basis, out, indent=1)
     counts = ", ".join(f"{count} x {additions[master]} mW" for master, count in added.items())
     print(f"ir_virus: table {table_mw:.2f} mW in {len(rows)} rows, macro additions {additions_mw:.2f} mW ({counts}), "
-          f"{base_mw:.2f} mW against {report_mw:.2f} mW in the report; scaled by {arguments.scale} to "
-          f"{arguments.scale * base_mw:.2f} mW")
+          f"{base_mw:.2f} mW against {report_mw:.2f} mW in the report")
+    for instance, master, window_mw, addition_mw, figure_mw, taken_mw, scaled_mw in sorted(macro_rows):
+        print(f"ir_virus: macro {instance} ({master}) {window_mw:.3f} mW in the window, {window_mw + addition_mw:.3f} "
+              f"with its addition, figure {figure_mw:g}, taken {taken_mw:.3f} mW, {scaled_mw:.3f} mW at {arguments.scale} x")
+    if unused:
+        print(f"ir_virus: no macro of {' '.join(unused)}, whose figure is given")
+    print(f"ir_virus: macros raised to their figures by {raised_mw:.3f} mW, {base_mw + raised_mw:.2f} mW in all; "
+          f"scaled by {arguments.scale} to {arguments.scale * (base_mw + raised_mw):.2f} mW")
     print(f"ir_virus: {match['rows_by_name']} rows matched by name, {match['rows_without_instance']} rows "
           f"({match['rows_without_instance_mw']:.3f} mW) name no instance, {match['instances_without_row']} "
           f"instances other than fill and taps have no row")
@@ -353,7 +422,8 @@ def summary(arguments):
     target_mw = basis["target_mw"]
     applied_mw = 1e3 * number(applied["applied_w"], "applied_w")
     print(f"power: {applied_mw:.2f} mW set on {applied['instances_set']} instances, target {target_mw:.2f} mW "
-          f"({basis['scale']} x {basis['report_power_mw']:.2f} mW)")
+          f"({basis['scale']} x {basis['virus_mw']:.2f} mW, sign-off's {basis['report_power_mw']:.2f} mW and "
+          f"{basis['raised_mw']:.2f} mW raising macros to their figures)")
     match = basis["match"]
     if match["rows_without_instance"] or match["mode"] != "strict":
         print(f"power: matching {match['mode']}; {match['rows_by_name']} rows by name, {match['rows_without_instance']} "
@@ -423,7 +493,7 @@ def summary(arguments):
                       + (f"; clock cells {' '.join(clock_near)}" if clock_near else ""))
 
     if set(figures) == set(RAILS):
-        print(f"ir_virus: power {applied_mw:.2f} mW ({basis['scale']} x {basis['report_power_mw']:.2f}), "
+        print(f"ir_virus: power {applied_mw:.2f} mW ({basis['scale']} x {basis['virus_mw']:.2f}), "
               + ", ".join(f"{rail} {figures[rail][0]:.2f}% worst at {figures[rail][1]}" for rail in RAILS)
               + ", clock cells " + ", ".join(f"{rail} {figures[rail][2]:.2f}% at {figures[rail][3]}" for rail in RAILS))
     for fault in faults:
@@ -435,7 +505,7 @@ def summary(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="static IR of both rails at a multiple of sign-off's workload power")
+    parser = argparse.ArgumentParser(description="static IR of both rails at a multiple of the power virus")
     commands = parser.add_subparsers(dest="command", required=True)
 
     power = commands.add_parser("power", help="instance powers and feed points for the router's IR run")
@@ -443,6 +513,8 @@ def main():
     power.add_argument("--report", required=True, help="sign-off's report.json")
     power.add_argument("--limits", required=True, help="limits file with [power] macro_mw")
     power.add_argument("--sources", required=True, help="bump feed points, [power.sources]")
+    power.add_argument("--figure", action="append", help="least power of a macro master before the scale, MASTER=MW")
+    power.add_argument("--macro-lef", action="append", required=True, help="LEF whose BLOCK masters are macros")
     power.add_argument("--def", dest="def_file", required=True, help="the database under study as DEF")
     power.add_argument("--match", choices=("strict", "name", "fill"), default="strict",
                        help="strict: every row names an instance; name: rows without one are left out; "

@@ -43,6 +43,7 @@ close $stream
 set applied 0.0
 set instances_set 0
 set without_row 0
+set macros_without_power {}
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[dict exists $power $name]} {
@@ -54,11 +55,18 @@ foreach inst [$block getInsts] {
         set watts 0.0
         incr without_row
     }
+    if {[[$inst getMaster] isBlock] && !($watts > 0)} {
+        lappend macros_without_power $name
+    }
     set_pdnsim_inst_power -inst [$inst getName] -power $watts
 }
 puts [format "power: %d instances, %.3f mW set, %d instances without power" $instances_set [expr {1e3 * $applied}] $without_row]
 if {[dict size $power] > 0} {
     puts "FAIL [dict size $power] instances of the power list are not in $::env(IR_DB), the first [lindex [dict keys $power] 0]"
+    exit 1
+}
+if {[llength $macros_without_power] > 0} {
+    puts "FAIL [llength $macros_without_power] macros have no power above 0 in the power list, the first [lindex $macros_without_power 0]"
     exit 1
 }
 set summary [open $work/applied.txt w]

@@ -25,7 +25,7 @@ step() {
     failures="$failures $name"
     echo "signoff: $name FAILED in $((SECONDS - start)) s, see $log"
   fi
-  grep -E "^(SIGNOFF|latency|ir_virus|check_views|skew|port|clock_drop|slvt|scan|xcheck|eco|final|equiv|PASS|FAIL)" "$log" | sed 's/^/    /'
+  grep -E "^(SIGNOFF|latency|ir_virus|check_views|skew|port|clock_drop|slvt|scan|xcheck|eco|final|equiv|PASS|FAIL|bound|VDD|VSS)" "$log" | sed 's/^/    /'
 }
 
 # a failed stage leaves nothing to judge, so the run stops there
@@ -35,6 +35,7 @@ make final gds views || exit 1
 # SIGNOFF_FLAGS may add --record or --release
 step command signoff run signoff/dpc_cluster.toml -j "$threads" --out "$out" ${SIGNOFF_FLAGS:-}
 step ir_virus make ir-virus IR_SIGNOFF="$out"
+step ir_macro_bound make ir-macro-bound
 step views make check-views
 step skew make check-skew SKEW_DB="$build/final/dpc_cluster.odb" SKEW_SPEF="$build/final/dpc_cluster.spef"
 step clock_drop make check-clock-drop IR_DEF="$build/final/dpc_cluster.def" \
@@ -54,6 +55,7 @@ step eco_layout make eco-layout eco-views
 step eco_command signoff run signoff/dpc_cluster_eco.toml -j "$threads" --out "$eco_out" ${SIGNOFF_FLAGS:-}
 step eco_equiv make eco-equiv
 step eco_ir_virus make ir-virus IR_LAYOUT="$eco/final/dpc_cluster" IR_SIGNOFF="$eco_out" IR_VIRUS_DIR="$eco/ir_virus"
+step eco_ir_macro_bound make ir-macro-bound IR_LAYOUT="$eco/final/dpc_cluster" IR_VIRUS_DIR="$eco/ir_virus"
 step eco_views make eco-check-views
 step eco_skew make check-skew SKEW_DB="$eco/final/dpc_cluster.odb" SKEW_SPEF="$eco/final/dpc_cluster.spef" CHECKS_DIR="$eco/checks"
 step eco_clock_drop make check-clock-drop IR_DEF="$eco/final/dpc_cluster.def" \
