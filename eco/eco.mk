@@ -13,7 +13,8 @@ ECO_COPIED := $(shell find . -path ./build -prune -o -path ./.git -prune -o -typ
 
 .PHONY: eco-source eco-synth eco-layout eco-views eco-check-views eco-equiv eco-report
 
-# the patched copy, and its design description with paths from the project's root
+# the patched copy, and its design description with paths from the project's root; the
+# constraints are those of 1.0, named as the sign-off modes name them
 eco-source: $(ECO_BUILD)/design.json
 
 # the copied files are hashed, not made prerequisites, since some of them (pictures) have rules
@@ -31,7 +32,7 @@ $(ECO_SRC)/design.json: $(ECO_BUILD)/source.sha256
 
 ECO_PATHS = .files |= map($$root + .) | .inc |= map($$root + .) | .bench.files |= map($$root + .) \
 	| .bench.inc |= map($$root + .) | .bench.data |= map($$root + .) | .spec = $$root + .spec | .model = $$root + .model \
-	| .flow.config = $$root + .flow.config | .flow.sdc |= map($$root + .)
+	| .flow.config = $$root + .flow.config
 
 $(ECO_BUILD)/design.json: $(ECO_SRC)/design.json
 	jq --arg root $(ECO_SRC)/ '$(ECO_PATHS)' $< > $@
@@ -131,3 +132,7 @@ eco-check-views: eco-views
 # the ECO netlist proved equal to the patched RTL
 eco-equiv: $(ECO_SRC)/build/synth/dpc_cluster.v $(ECO_BUILD)/final/dpc_cluster.odb
 	$(MAKE) -C $(ECO_SRC) equiv EQUIV_NETLIST=$(realpath $(ECO_BUILD)/final/dpc_cluster.v) THREADS=$(THREADS)
+
+# the committed picture of the placement round the register block
+doc/eco_register_block.png: $(ECO_BUILD)/eco/register_block.png
+	convert $< -resize 480x $@

@@ -51,7 +51,7 @@ step ir_virus_refuses_bad make ir-virus-bad IR_SIGNOFF="$out"
 # release 1.1: the ECO on the 1.0 database, its own sign-off and the same checks
 eco="$build/release11"
 eco_out="$build/signoff/dpc_cluster_eco"
-step eco_layout make eco-layout eco-views
+step eco_layout make eco-source eco-synth eco-layout eco-views
 step eco_command signoff run signoff/dpc_cluster_eco.toml -j "$threads" --out "$eco_out" ${SIGNOFF_FLAGS:-}
 step eco_equiv make eco-equiv
 step eco_ir_virus make ir-virus IR_LAYOUT="$eco/final/dpc_cluster" IR_SIGNOFF="$eco_out" IR_VIRUS_DIR="$eco/ir_virus"
