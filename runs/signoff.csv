@@ -17,3 +17,21 @@ dpc_cluster,setup_slack_ns,0.011259
 dpc_cluster,synth_cells,47672
 dpc_cluster,timed_endpoints,29608
 dpc_cluster,wire_length_um,507162
+dpc_cluster_eco,bench_lanes,4
+dpc_cluster_eco,bench_products_per_cycle,32
+dpc_cluster_eco,bench_workload_end_ns,4338.43
+dpc_cluster_eco,bench_workload_start_ns,1775.87
+dpc_cluster_eco,cell_area_um2,7347.31
+dpc_cluster_eco,core_area_um2,16262.5
+dpc_cluster_eco,die_area_um2,24805.6
+dpc_cluster_eco,excepted_endpoints,378
+dpc_cluster_eco,exceptions,10
+dpc_cluster_eco,hold_slack_ns,0.00937
+dpc_cluster_eco,lane_products_per_cycle,8
+dpc_cluster_eco,max_delays_ns,0.909
+dpc_cluster_eco,period_ns,0.909
+dpc_cluster_eco,power_mw,62.7122
+dpc_cluster_eco,setup_slack_ns,0.011805
+dpc_cluster_eco,synth_cells,47825
+dpc_cluster_eco,timed_endpoints,29738
+dpc_cluster_eco,wire_length_um,510541
