@@ -214,6 +214,20 @@ refusal target             bad copy and the faults reported
                            the wrong edge, and the keep-out 0% obstructed on M4
 =========================  ==========================================================
 
+Release 1.1
+-----------
+
+Release 1.1 adds the register BUSY_CYCLES and revision 2 by an ECO on the
+routed database of release 1.0, and is the netlist to integrate. ``make
+eco-views`` writes the same set of views to ``build/release11/views`` from the
+ECO's final database, by the same steps, and ``make eco-check-views`` reads
+them back in the same way. Sign-off's frozen check holds the ECO's ports, cell
+placement, pin shapes, pin order and outline to those of 1.0, so the LEF
+abstract and the pin plan are unchanged, while the netlist, the parasitics and
+the timing models are those of the ECO. The 1.1 interface, which gives the new
+register and the revision, is the patched copy in ``build/release11/src/doc``
+(``make eco-source``).
+
 Pins
 ----
 
