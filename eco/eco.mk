@@ -29,6 +29,7 @@ $(ECO_SRC)/design.json: $(ECO_BUILD)/source.sha256
 	    echo "eco: applying $$patch"; \
 	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
+	@touch $@
 
 ECO_PATHS = .files |= map($$root + .) | .inc |= map($$root + .) | .bench.files |= map($$root + .) \
 	| .bench.inc |= map($$root + .) | .bench.data |= map($$root + .) | .spec = $$root + .spec | .model = $$root + .model \
