@@ -23,6 +23,7 @@ R11  r09_power_virus.rst      IR on R10      +11.3       0         +9.4         
 R12  r10_release_1_1_eco.rst  ECO routed     -388        not read  +9.3          n/a       0    not read
 R13  r10_release_1_1_eco.rst  sign-off       +12.4       0         +9.4          n/a       0    7,347
 R14  r10_release_1_1_eco.rst  sign-off       +11.8       0         +9.4          n/a       0    7,347
+R15  r11_release_1_1.rst      sign-off       +11.8       0         +9.4          n/a       0    7,347
 ===  =======================  =============  ==========  ========  ============  ========  ===  ==========
 
 R01 gives the synthesis tool's own estimate of the layout with ideal clocks. R03 and R04 rest on
@@ -36,4 +37,5 @@ figures are those of R10.
 R12 to R14 are the release 1.1 ECO on the database of R10; its incremental global route
 reports no overflow of its own. R12 is the flow's timing of the first routed ECO, whose TNS was
 not read. R13 failed sign-off on parasitics and on the reset ports; R14 passed every check but
-the record of its figures, which it had no row for yet. R12 gives no area, which was not read.
+the record of its figures, which it had no row for yet. R12 gives no area, which was not read. R15 is release 1.1 with release 1.0 beside it,
+built from a fresh clone.
