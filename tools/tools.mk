@@ -6,6 +6,9 @@ export FLOW_HOME
 # synthesis: add -files LIST -out DIR, and -param NAME=VALUE for each top parameter
 SYNTH_RUN = gatesyn tools/synth.tcl -threads $(THREADS)
 
+# the line of the synthesis log with cells, registers, area and the clock estimate
+SYNTH_SUMMARY = FLOW-040
+
 # clock tree builder's own options: a skew bound, and no copies of the planned branch buffers
 CTS_ARGS = -max_skew 60 -no_gate_clones
 
