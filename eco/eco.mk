@@ -52,7 +52,7 @@ $(ECO_LOGIC): $(ECO_BUILD)/logic/inputs.sha256
 	echo eco/busy_cycles_logic.sv > $(ECO_BUILD)/logic/files.f
 	$(SYNTH_RUN) -top dpc_eco_busy_cycles -files $(ECO_BUILD)/logic/files.f -out $(ECO_BUILD)/logic \
 	    -sdc eco/busy_cycles_logic.sdc > $(ECO_BUILD)/logic/synth.log 2>&1 || { tail -n 20 $(ECO_BUILD)/logic/synth.log; exit 1; }
-	@grep -E "FLOW-040" $(ECO_BUILD)/logic/synth.log
+	@grep -E "$(SYNTH_SUMMARY)" $(ECO_BUILD)/logic/synth.log
 
 # the stages on the database, each reading the one before
 # $(call eco_stage,SCRIPT,FOLDER)
