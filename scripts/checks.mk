@@ -17,18 +17,21 @@ IR_VOLTAGES ?= $(BUILD)/ir/VDD.voltage.csv $(BUILD)/ir/VSS.voltage.csv
 SLVT_DESIGN ?= $(BUILD)/place/dpc_cluster.v
 SCAN_NETLIST ?= $(BUILD)/place/dpc_cluster.v
 SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
+# spare flops stand in no chain; empty where the layout has none
+SCAN_SPARE_PREFIX ?=
 
 # typical libraries, read for the cells' functions alone
 CHECK_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SCAN_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
 	$(firstword $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))))
 
-SCAN_RUN = python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --bench tests/scan/scan_shift_tb.sv \
+SCAN_RUN_ALL = python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --bench tests/scan/scan_shift_tb.sv \
 	$(addprefix --model ,$(MACRO_MODELS)) $(addprefix --liberty ,$(SCAN_LIBERTY)) --threads $(THREADS)
+SCAN_RUN = $(SCAN_RUN_ALL) $(addprefix --spare-prefix ,$(SCAN_SPARE_PREFIX))
 XCHECK_RUN = python3 scripts/xcheck.py --design $(CHECK_DESIGN) --bench tests/xcheck/xcheck_tb.sv \
 	$(addprefix --model ,$(CHECK_MODELS))
 
-.PHONY: checks checks-bad check-skew check-skew-bad check-clock-drop check-clock-drop-bad \
+.PHONY: checks checks-bad check-skew check-skew-bad check-clock-drop check-clock-drop-bad scan-spares-bad \
 	check-slvt check-slvt-bad scan-shift scan-shift-bad xcheck xcheck-bad
 
 checks: check-skew check-clock-drop check-slvt scan-shift xcheck
@@ -106,6 +109,17 @@ scan-shift-bad: $(CHECKS_DIR)/scan_bad/dpc_cluster.v
 	    { cat $(CHECKS_DIR)/scan_bad.log; echo "scan_shift failed for another reason"; exit 1; }
 	@grep -E "bits wrong|^FAIL" $(CHECKS_DIR)/scan_bad.log
 	@echo "scan_shift refuses $<"
+
+# the spare scan flops counted as chain flops must fail the count
+scan-spares-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(SCAN_RUN_ALL) --netlist $(SCAN_NETLIST) --work $(CHECKS_DIR)/scan_spares_bad \
+	    > $(CHECKS_DIR)/scan_spares_bad.log 2>&1; then \
+	    cat $(CHECKS_DIR)/scan_spares_bad.log; echo "scan_shift passed the spare flops as chain flops"; exit 1; fi
+	@grep -q "^FAIL the chains hold" $(CHECKS_DIR)/scan_spares_bad.log || \
+	    { cat $(CHECKS_DIR)/scan_spares_bad.log; echo "scan_shift failed for another reason"; exit 1; }
+	@grep "^FAIL" $(CHECKS_DIR)/scan_spares_bad.log
+	@echo "scan_shift refuses $(SCAN_NETLIST) with its spare flops counted as chain flops"
 
 # control outputs known after both resets, in four states
 xcheck:

@@ -107,10 +107,20 @@ def gate_model(name, clock, enable, test, output):
             f"endmodule\n")
 
 
-def scan_flops(netlist, pattern):
-    cell = re.compile(rf"^\s*({pattern}\w*)\s+\S+\s*\(")
+def scan_flops(netlist, pattern, spare_prefix):
+    cell = re.compile(rf"^\s*({pattern}\w*)\s+\\?(\S+)\s*\(")
+    flops = 0
+    spares = 0
     with open(netlist) as stream:
-        return sum(1 for line in stream if cell.match(line))
+        for line in stream:
+            match = cell.match(line)
+            if not match:
+                continue
+            if spare_prefix and match.group(2).startswith(spare_prefix):
+                spares += 1
+            else:
+                flops += 1
+    return flops, spares
 
 
 def main():
@@ -122,6 +132,7 @@ def main():
     parser.add_argument("--liberty", action="append", default=[], help="cell libraries, each read for its functions")
     parser.add_argument("--work", required=True)
     parser.add_argument("--scan-cell", default="SDFH")
+    parser.add_argument("--spare-prefix", default="", help="spare flops, which stand in no chain")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
@@ -137,8 +148,9 @@ def main():
 
     # every scan flop of the netlist sits on one chain, and the chains are balanced
     lengths = chain_lengths(arguments.chains)
-    flops = scan_flops(arguments.netlist, arguments.scan_cell)
-    print(f"chains {' '.join(str(length) for length in lengths)}, {flops} scan flops in {arguments.netlist}")
+    flops, spares = scan_flops(arguments.netlist, arguments.scan_cell, arguments.spare_prefix)
+    print(f"chains {' '.join(str(length) for length in lengths)}, {flops} scan flops in {arguments.netlist}"
+          + (f", {spares} spare scan flops apart" if arguments.spare_prefix else ""))
     if flops == 0:
         fail(f"no {arguments.scan_cell} flop in {arguments.netlist}")
     if sum(lengths) != flops:
