@@ -146,6 +146,7 @@ help:
 	@echo "make sim       every bench run of $(DESIGN), logs in $(SIM_DIR)"
 	@echo "make sim-checkers  the same runs with the lane and bank port checkers, logs in $(CHECKER_SIM_DIR)"
 	@echo "make signoff  every stage to GDS and views, the sign-off command, and the skew, clock-drop, SLVT, scan and X checks"
+	@echo "make spare-layout, spare-views, spare-check-views, spare-equiv, spare-report  release 1.2, spare cells on the 1.1 database, in build/release12"
 	@echo "make views    the hand-off views in build/views; make check-views reads them back, check-views-bad refuses bad copies"
 	@echo "make ir-virus static IR of both rails at 1.25 times the power virus; ir-virus-bad, ir-maps, ir-skew, ir-place, ir-macro-bound"
 	@echo "make checks   the own checks of skew, clock-cell drop, SLVT, scan shift and reset; checks-bad refuses bad inputs"
@@ -155,3 +156,9 @@ help:
 	@echo "Layout stages (flow/layout.mk): floorplan, place and the later ones."
 	@echo "Settings: LANES=$(LANES) THREADS=$(THREADS) BUILD=$(BUILD)"
 	@echo "A stage runs again when the content of its inputs changes, not their dates."
+
+# release 1.2, spare cells on the 1.1 database
+include eco/spares/spares.mk
+
+# the spare-cell distance check
+include scripts/spare_distance.mk
