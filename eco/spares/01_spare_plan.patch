@@ -1,6 +1,6 @@
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -806,6 +806,128 @@
+@@ -806,6 +806,129 @@
  ``reg_clk`` enters on the west edge and drives only the ``reg_clk`` side of the
  register port in the control column.
  
@@ -111,8 +111,9 @@
 +2. The lanes, the crossbar and the rest of the bank-port band get a lattice
 +   of points at a pitch of 20 um whose two indices have an even sum. The
 +   20 um diamonds round such points cover the plane. A point with no logic
-+   cell within 20 um, or within 10 um of a control cluster, is left out, and
-+   a point off the rows moves to the centre of its logic cells.
++   cell within 20 um is left out, a point off the rows moves to the centre of
++   its logic cells, and a point that then lies within 10 um of a control
++   cluster is left out.
 +3. Each logic cell that is still farther than 20 um from every cluster gets a
 +   cluster at the centre of the uncovered cells round it, until none is left.
 +
@@ -121,9 +122,9 @@
 +the routing or the monitor needs the room. The spares are legalized into free
 +sites with every 1.1 cell locked.
 +
-+On the 1.1 layout this gives 41 clusters (6 at control units, 32 on the
-+lattice and 3 covering the rest), which are 656 spares, 1.26% of the 52,237
-+placed standard cells, and 100.4 um2 of cells. The sign-off goal allows twice
++On the 1.1 layout this gives 40 clusters (6 at control units, 29 on the
++lattice and 5 covering the rest), which are 640 spares, 1.23% of the 52,237
++placed standard cells, and 98.0 um2 of cells. The sign-off goal allows twice
 +that count.
 +
  Budgets

@@ -80,9 +80,9 @@ dict for {unit patterns} $units {
 }
 
 # lanes and crossbar: a lattice whose diamonds of the reach cover the plane,
-# points at a pitch of the reach with an even sum of indices; a point near a
-# control cluster is left out, and one off the rows moves to the centre of its
-# logic cells
+# points at a pitch of the reach with an even sum of indices; a point off the
+# rows moves to the centre of its logic cells, and a point near a control
+# cluster is then left out
 set xs [lmap cell $logic { lindex $cell 1 }]
 set ys [lmap cell $logic { lindex $cell 2 }]
 set x_low [tcl::mathfunc::min {*}$xs]
@@ -111,6 +111,13 @@ for {set n 0} {$n <= $rows} {incr n} {
     for {set m [expr {$n % 2}]} {$m <= $columns} {incr m 2} {
         set x [expr {$x_origin + $m * $reach}]
         set y [expr {$y_origin + $n * $reach}]
+        set cells [within $logic $x $y $reach]
+        if {[llength $cells] == 0} {
+            continue
+        }
+        if {![on_rows $block $x $y $dbu]} {
+            lassign [centroid $cells] x y
+        }
         set near 0
         foreach anchor $anchors {
             lassign $anchor name ax ay
@@ -118,12 +125,8 @@ for {set n 0} {$n <= $rows} {incr n} {
                 set near 1
             }
         }
-        set cells [within $logic $x $y $reach]
-        if {$near || [llength $cells] == 0} {
+        if {$near} {
             continue
-        }
-        if {![on_rows $block $x $y $dbu]} {
-            lassign [centroid $cells] x y
         }
         lappend anchors [list lattice_${m}_$n $x $y]
         incr lattice

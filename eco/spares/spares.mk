@@ -107,6 +107,10 @@ spare-check-views: spare-views
 spare-equiv: $(ECO_SRC)/build/synth/dpc_cluster.v $(SPARE_BUILD)/final/dpc_cluster.odb
 	$(MAKE) -C $(ECO_SRC) equiv EQUIV_NETLIST=$(realpath $(SPARE_BUILD)/final/dpc_cluster.v) THREADS=$(THREADS)
 
-# the committed picture of the spares
-doc/spares.png: $(SPARE_BUILD)/report/spares.png
-	convert $< -resize 640x $@
+# the committed picture of the spares, each cluster ringed at its centre; the
+# picture is drawn at 0.2 um a pixel from the die's north-west corner
+SPARE_PICTURE_HEIGHT_UM = 133.11
+doc/spares.png: $(SPARE_BUILD)/report/spares.png spare-distance
+	awk -F'\t' 'NR > 1 { x = $$2 / 0.2; y = ($(SPARE_PICTURE_HEIGHT_UM) - $$3) / 0.2; \
+	    printf "circle %d,%d %d,%d\n", x, y, x + 18, y }' $(SPARE_DIR)/clusters.tsv > $(SPARE_BUILD)/report/clusters.mvg
+	convert $< -fill none -stroke yellow -strokewidth 3 -draw "$$(cat $(SPARE_BUILD)/report/clusters.mvg)" -resize 640x -colors 64 $@
