@@ -42,6 +42,11 @@ step eco_function signoff run signoff/dpc_cluster_eco.toml --only lock,design,be
 step eco_proof make -C "$build/release11/src" proof-busy-wrap
 step eco_proof_refuses_bad make -C "$build/release11/src" proof-busy-wrap-bad
 
+# release 1.2: the copy with the spare plan, its design check, and the distance check on small cases
+step spare_source make spare-source
+step spare_design signoff run signoff/dpc_cluster_r12.toml --only lock,design --out "$build/signoff/ci_spare_design"
+step spare_distance_cases make spare-distance-cases
+
 echo
 [ -n "$failures" ] && echo "ci: failed:$failures"
 echo "$passed passed, $failed failed"

@@ -25,7 +25,7 @@ step() {
     failures="$failures $name"
     echo "signoff: $name FAILED in $((SECONDS - start)) s, see $log"
   fi
-  grep -E "^(SIGNOFF|latency|ir_virus|check_views|skew|port|clock_drop|slvt|scan|xcheck|eco|final|equiv|PASS|FAIL|bound|VDD|VSS)" "$log" | sed 's/^/    /'
+  grep -E "^(SIGNOFF|latency|ir_virus|ir_skew|check_views|skew|port|clock_drop|slvt|scan|xcheck|eco|final|equiv|PASS|FAIL|bound|VDD|VSS|SS|FF|spare|spares|place|route)" "$log" | sed 's/^/    /'
 }
 
 # a failed stage leaves nothing to judge, so the run stops there
@@ -36,6 +36,7 @@ make final gds views || exit 1
 step command signoff run signoff/dpc_cluster.toml -j "$threads" --out "$out" ${SIGNOFF_FLAGS:-}
 step ir_virus make ir-virus IR_SIGNOFF="$out"
 step ir_macro_bound make ir-macro-bound
+step ir_skew make ir-skew
 step views make check-views
 step skew make check-skew SKEW_DB="$build/final/dpc_cluster.odb" SKEW_SPEF="$build/final/dpc_cluster.spef"
 step clock_drop make check-clock-drop IR_DEF="$build/final/dpc_cluster.def" \
@@ -56,6 +57,7 @@ step eco_command signoff run signoff/dpc_cluster_eco.toml -j "$threads" --out "$
 step eco_equiv make eco-equiv
 step eco_ir_virus make ir-virus IR_LAYOUT="$eco/final/dpc_cluster" IR_SIGNOFF="$eco_out" IR_VIRUS_DIR="$eco/ir_virus"
 step eco_ir_macro_bound make ir-macro-bound IR_LAYOUT="$eco/final/dpc_cluster" IR_VIRUS_DIR="$eco/ir_virus"
+step eco_ir_skew make ir-skew IR_LAYOUT="$eco/final/dpc_cluster" IR_VIRUS_DIR="$eco/ir_virus" IR_SKEW_DIR="$eco/ir_skew"
 step eco_views make eco-check-views
 step eco_skew make check-skew SKEW_DB="$eco/final/dpc_cluster.odb" SKEW_SPEF="$eco/final/dpc_cluster.spef" CHECKS_DIR="$eco/checks"
 step eco_clock_drop make check-clock-drop IR_DEF="$eco/final/dpc_cluster.def" \
@@ -67,6 +69,31 @@ step eco_checkers make -C "$eco/src" sim-checkers
 step eco_xcheck make -C "$eco/src" xcheck
 step eco_proof make -C "$eco/src" proof-busy-wrap
 step eco_proof_refuses_bad make -C "$eco/src" proof-busy-wrap-bad
+
+# release 1.2: spare cells on the 1.1 database, its own sign-off and the same checks
+spare="$build/release12"
+spare_out="$build/signoff/dpc_cluster_r12"
+step spare_layout make spare-source spare-layout spare-views
+step spare_command signoff run signoff/dpc_cluster_r12.toml -j "$threads" --out "$spare_out" ${SIGNOFF_FLAGS:-}
+step spare_distance make spare-distance
+step spare_distance_refuses_bad make spare-distance-bad
+step spare_equiv make spare-equiv
+step spare_ir_virus make ir-virus IR_LAYOUT="$spare/final/dpc_cluster" IR_SIGNOFF="$spare_out" IR_VIRUS_DIR="$spare/ir_virus"
+step spare_ir_macro_bound make ir-macro-bound IR_LAYOUT="$spare/final/dpc_cluster" IR_VIRUS_DIR="$spare/ir_virus"
+step spare_ir_skew make ir-skew IR_LAYOUT="$spare/final/dpc_cluster" IR_VIRUS_DIR="$spare/ir_virus" IR_SKEW_DIR="$spare/ir_skew"
+step spare_views make spare-check-views
+step spare_skew make check-skew SKEW_DB="$spare/final/dpc_cluster.odb" SKEW_SPEF="$spare/final/dpc_cluster.spef" \
+    CHECKS_DIR="$spare/checks"
+step spare_clock_drop make check-clock-drop IR_DEF="$spare/final/dpc_cluster.def" \
+    IR_VOLTAGES="$spare_out/ir/VDD.voltage.csv $spare_out/ir/VSS.voltage.csv"
+step spare_slvt make check-slvt SLVT_DESIGN="$spare/final/dpc_cluster.v"
+step spare_scan_shift make scan-shift SCAN_NETLIST="$spare/final/dpc_cluster.v" SCAN_CHAINS="$eco/scan/scan_chains.txt" \
+    SCAN_SPARE_PREFIX=spare_ CHECKS_DIR="$spare/checks"
+step spare_scan_refuses_spares make scan-spares-bad SCAN_NETLIST="$spare/final/dpc_cluster.v" \
+    SCAN_CHAINS="$eco/scan/scan_chains.txt" CHECKS_DIR="$spare/checks"
+step spare_checkers make -C "$spare/src" sim-checkers
+step spare_xcheck make -C "$spare/src" xcheck
+step spare_proof make -C "$spare/src" proof-busy-wrap
 
 echo
 [ -n "$failures" ] && echo "signoff: failed:$failures"
