@@ -95,10 +95,15 @@ $(SPARE_BUILD)/report/spares.png: eco/spares/picture.tcl $(SPARE_BUILD)/final/dp
 
 spare-layout: $(SPARE_BUILD)/gds/dpc_cluster.gds spare-report
 
-# the 1.0 view steps on the final database of 1.2, which the sub-make takes as given
+# the 1.0 view steps on the final database of 1.2, which the sub-make takes as given;
+# since it then never counts the layout as newer than the views, views of another
+# layout are removed first, known by the hash of the final DEF and GDS
 SPARE_GIVEN = -o $(SPARE_BUILD)/final/dpc_cluster.odb -o $(SPARE_BUILD)/gds/dpc_cluster.gds
 spare-views: spare-layout
+	@sha256sum $(SPARE_BUILD)/final/dpc_cluster.def $(SPARE_BUILD)/gds/dpc_cluster.gds > $(SPARE_BUILD)/views_layout.sha256
+	@cmp -s $(SPARE_BUILD)/views_layout.sha256 $(SPARE_BUILD)/views/layout.sha256 || rm -rf $(SPARE_BUILD)/views
 	$(MAKE) views BUILD=$(SPARE_BUILD) $(SPARE_GIVEN)
+	@cp $(SPARE_BUILD)/views_layout.sha256 $(SPARE_BUILD)/views/layout.sha256
 
 spare-check-views: spare-views
 	$(MAKE) check-views BUILD=$(SPARE_BUILD) $(SPARE_GIVEN)
