@@ -218,7 +218,7 @@ Release 1.1
 -----------
 
 Release 1.1 adds the register BUSY_CYCLES and revision 2 by an ECO on the
-routed database of release 1.0, and is the netlist to integrate. ``make
+routed database of release 1.0. ``make
 eco-views`` writes the same set of views to ``build/release11/views`` from the
 ECO's final database, by the same steps, and ``make eco-check-views`` reads
 them back in the same way. Sign-off's frozen check holds the ECO's ports, cell
@@ -227,6 +227,103 @@ abstract and the pin plan are unchanged, while the netlist, the parasitics and
 the timing models are those of the ECO. The 1.1 interface, which gives the new
 register and the revision, is the patched copy in ``build/release11/src/doc``
 (``make eco-source``).
+
+Release 1.2
+-----------
+
+Release 1.2 adds 640 spare cells to the routed database of release 1.1 with no
+change of function, and is the netlist to integrate. From this release a fix of
+the block can be made in the metal layers alone, by connecting spares. ``make
+spare-views`` writes the same set of views to ``build/release12/views`` from
+the final database of 1.2, and ``make spare-check-views`` reads them back in
+the same way. Sign-off's frozen check holds the ports, cell placement, pin
+shapes, pin order, outline, clock tree and logic of 1.1, the spare flip-flops
+aside, and the 1.2 netlist is proved equal to the 1.1 RTL. The LEF abstract,
+the pin plan, the interface and the timing models are therefore those of 1.1
+within the check's figures, while the netlist, the GDS and the parasitics
+carry the spares. The spare plan is the section "Spare cells" of the
+specification in ``build/release12/src/doc`` (``make spare-source``).
+
+The spares stand in 40 clusters of 16 cells, all regular-threshold cells:
+
+==============================  ===========  ========
+cell                            per cluster  in all
+==============================  ===========  ========
+``SDFHx1_ASAP7_75t_R``          2            80
+``DFFASRHQNx1_ASAP7_75t_R``     1            40
+``NAND2x1_ASAP7_75t_R``         1            40
+``NOR2x1_ASAP7_75t_R``          1            40
+``AOI22x1_ASAP7_75t_R``         1            40
+``OAI22x1_ASAP7_75t_R``         1            40
+``AO22x1_ASAP7_75t_R``          1            40
+``XOR2x1_ASAP7_75t_R``          1            40
+``XNOR2x1_ASAP7_75t_R``         1            40
+``INVx1_ASAP7_75t_R``           1            40
+``INVx4_ASAP7_75t_R``           1            40
+``BUFx2_ASAP7_75t_R``           1            40
+``BUFx4_ASAP7_75t_R``           1            40
+``TIEHIx1_ASAP7_75t_R``         1            40
+``TIELOx1_ASAP7_75t_R``         1            40
+==============================  ===========  ========
+
+A spare is named ``spare_cNN_KIND`` (``spare_c07_nand2``). Its inputs are tied
+to its cluster's nets ``spare_cNN_hi`` and ``spare_cNN_lo``, which the
+cluster's tie cells drive, and its outputs are open. The clock pin of each
+spare flip-flop is tied low, and no spare is in a scan chain. Every spare and
+tie net is marked do-not-touch in the database. A tool that reads the block's
+netlist must keep every cell named ``spare_*``, since none of them drives a
+load. A metal-only fix takes a spare's pins off the tie nets, wires them into
+the logic, hangs a spare flip-flop's clock on the nearest leaf of the clock
+tree, and keeps every cell, fill cell and placement as they are.
+
+Every placed logic cell lies within 25 um (Manhattan) of a cluster's centre.
+The clusters, by their centres on the final layout:
+
+=======  =================  ========================================================
+cluster  centre x, y (um)   placed for
+=======  =================  ========================================================
+c00      4.3, 54.5          command parity checker
+c01      4.6, 2.5           lattice over the lanes, crossbar and band
+c02      5.6, 83.7          address generators
+c03      5.7, 35.1          lattice over the lanes, crossbar and band
+c04      13.2, 15.2         lattice over the lanes, crossbar and band
+c05      14.2, 63.5         register block, register port and its crossing
+c06      19.2, 27.2         sequencer
+c07      22.1, 48.4         cells that the lattice left beyond 20 um
+c08      24.8, 82.0         cells that the lattice left beyond 20 um
+c09      31.1, 65.2         BIST controller
+c10      33.3, 35.1         lattice over the lanes, crossbar and band
+c11      33.3, 75.1         lattice over the lanes, crossbar and band
+c12      34.1, 6.1          lattice over the lanes, crossbar and band
+c13      50.2, 50.0         lattice over the lanes, crossbar and band
+c14      52.0, 84.5         lattice over the lanes, crossbar and band
+c15      53.3, 15.3         lattice over the lanes, crossbar and band
+c16      71.0, 50.1         cells that the lattice left beyond 20 um
+c17      71.6, 84.3         cells that the lattice left beyond 20 um
+c18      73.4, 35.3         lattice over the lanes, crossbar and band
+c19      73.4, 6.2          lattice over the lanes, crossbar and band
+c20      78.6, 77.5         lattice over the lanes, crossbar and band
+c21      93.3, 15.3         lattice over the lanes, crossbar and band
+c22      93.3, 55.2         lattice over the lanes, crossbar and band
+c23      93.2, 82.2         lattice over the lanes, crossbar and band
+c24      113.3, 6.0         lattice over the lanes, crossbar and band
+c25      113.3, 35.3        lattice over the lanes, crossbar and band
+c26      113.3, 75.3        lattice over the lanes, crossbar and band
+c27      132.1, 83.3        fill parity checker
+c28      133.4, 15.3        lattice over the lanes, crossbar and band
+c29      133.6, 55.1        lattice over the lanes, crossbar and band
+c30      147.0, 84.5        cells that the lattice left beyond 20 um
+c31      153.3, 35.4        lattice over the lanes, crossbar and band
+c32      153.3, 75.3        lattice over the lanes, crossbar and band
+c33      153.5, 6.2         lattice over the lanes, crossbar and band
+c34      173.3, 15.1        lattice over the lanes, crossbar and band
+c35      173.5, 55.2        lattice over the lanes, crossbar and band
+c36      173.9, 84.4        lattice over the lanes, crossbar and band
+c37      180.9, 75.9        lattice over the lanes, crossbar and band
+c38      181.2, 34.8        lattice over the lanes, crossbar and band
+c39      183.0, 3.6         lattice over the lanes, crossbar and band
+=======  =================  ========================================================
+
 
 Pins
 ----

@@ -24,6 +24,10 @@ R12  r10_release_1_1_eco.rst  ECO routed     -388        not read  +9.3         
 R13  r10_release_1_1_eco.rst  sign-off       +12.4       0         +9.4          n/a       0    7,347
 R14  r10_release_1_1_eco.rst  sign-off       +11.8       0         +9.4          n/a       0    7,347
 R15  r11_release_1_1.rst      sign-off       +11.8       0         +9.4          n/a       0    7,347
+R16  r12_ir_vdd.rst           IR on 1.0      +11.3       0         +9.4          0         0    7,318
+R17  r13_spares.rst           sign-off       +12.5       0         +9.4          n/a       0    7,448
+R18  r13_spares.rst           sign-off       +12.5       0         +9.4          n/a       0    7,448
+R19  r13_spares.rst           sign-off       +12.8       0         +9.4          n/a       0    7,445
 ===  =======================  =============  ==========  ========  ============  ========  ===  ==========
 
 R01 gives the synthesis tool's own estimate of the layout with ideal clocks. R03 and R04 rest on
@@ -39,3 +43,8 @@ reports no overflow of its own. R12 is the flow's timing of the first routed ECO
 not read. R13 failed sign-off on parasitics and on the reset ports; R14 passed every check but
 the record of its figures, which it had no row for yet. R12 gives no area, which was not read. R15 is release 1.1 with release 1.0 beside it,
 built from a fresh clone.
+R16 is a study of the project's IR run against sign-off's on the 1.0 layout built again; its
+timing is that of R10. R17 to R19 are release 1.2, the spare cells on the database of R15, whose
+incremental global route reports no overflow of its own. R17 failed sign-off on the frozen check
+and the record; R18, on the layout of R17, lost the synthesized netlist that sign-off compares
+and failed on it. R19 is the layout with one cluster fewer.
