@@ -107,13 +107,18 @@ IR bound at the macros, VDD / VSS             1.90-2.44% /           1.90-2.44% 
 clock cells, 1.25 times, VDD / VSS            1.38% / 1.21%          1.38% / 1.21%
 clock-cell drop, sign-off's voltages          1.13%                  1.13%
 core skew, SS / FF                            23.1 / 18.4 ps         23.1 / 18.4 ps
-  with the 1.25x drop (``make ir-skew``)      not run on 1.1         26.2 / 18.7 ps
+  with the 1.25x drop (``make ir-skew``)      26.2 / 18.7 ps (R20)   26.2 / 18.7 ps
 port-register spread, SS / FF                 6.2 / 7.5 ps           6.2 / 7.5 ps
 SLVT share                                    11.48%                 11.34%
 ============================================  =====================  =====================
 
-The spares never switch, so they add only leakage, 1.3 uW at SS. The worst slack of every corner
-moved by at most 1 ps, through the neighbours that the router moved.
+The spares never switch, so they add only leakage, 1.3 uW at SS. The worst paths in sign-off's
+reports are the same before and after, and their slack moved by at most 1 ps, through the
+neighbours that the router moved (1.1 from the sign-off of the release run R20)::
+
+    setup SS  fill_tdata[73] -> u_fill_check/chk[0]$_SDFF_PP1_                            +11.8 -> +12.8 ps
+    hold SS   fill_tdata[64] -> u_fill/entry[64]$_SDFFE_PP0P_                             +24.2 -> +25.1 ps
+    hold FF   g_lane[0].u_lane/u_block_acc/block_sum[1] -> g_lane[0].u_lane/block_scale_a[4]  +9.4 -> +9.4 ps
 
 Left unchecked
 --------------
@@ -123,4 +128,4 @@ Left unchecked
 - The spares' flip-flops have their clocks tied low, so no timing view or sign-off check times
   them; a fix that clocks one must be timed then.
 - ``make ir-skew`` had not been run on 1.1 before this release; its 1.1 figures come from the
-  release run.
+  release run R20.

@@ -28,6 +28,7 @@ R16  r12_ir_vdd.rst           IR on 1.0      +11.3       0         +9.4         
 R17  r13_spares.rst           sign-off       +12.5       0         +9.4          n/a       0    7,448
 R18  r13_spares.rst           sign-off       +12.5       0         +9.4          n/a       0    7,448
 R19  r13_spares.rst           sign-off       +12.8       0         +9.4          n/a       0    7,445
+R20  r14_release_1_2.rst      sign-off       +12.8       0         +9.4          n/a       0    7,445
 ===  =======================  =============  ==========  ========  ============  ========  ===  ==========
 
 R01 gives the synthesis tool's own estimate of the layout with ideal clocks. R03 and R04 rest on
@@ -47,4 +48,5 @@ R16 is a study of the project's IR run against sign-off's on the 1.0 layout buil
 timing is that of R10. R17 to R19 are release 1.2, the spare cells on the database of R15, whose
 incremental global route reports no overflow of its own. R17 failed sign-off on the frozen check
 and the record; R18, on the layout of R17, lost the synthesized netlist that sign-off compares
-and failed on it. R19 is the layout with one cluster fewer.
+and failed on it. R19 is the layout with one cluster fewer. R20 is release 1.2 with releases
+1.0 and 1.1 beside it, built from a fresh clone.
