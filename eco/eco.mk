@@ -21,28 +21,46 @@ eco-source: $(ECO_BUILD)/design.json
 $(ECO_BUILD)/source.sha256: $(ECO_PATCHES) FORCE
 	$(call content_hash,$@,$(ECO_COPIED),$(ECO_PATCHES))
 
-$(ECO_SRC)/design.json: $(ECO_BUILD)/source.sha256
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(ECO_SRC)
-	@for patch in $(ECO_PATCHES); do \
-	    echo "eco: applying $$patch"; \
-	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+# a copy is refreshed in place, not made again: it is patched aside and synced in by content,
+# so unchanged files keep their dates and its own build folder (the reference netlist of the
+# sign-offs) stays
+# $(call copy_refresh,SOURCE,PATCHES,COPY)
+define copy_refresh
+	@rm -rf $(3).staged
+	@mkdir -p $(3).staged $(3)/build
+	@rsync -rlp --exclude=/build --exclude=/.git --exclude=__pycache__/ $(1)/ $(3).staged/
+	@for patch in $(2); do \
+	    echo "$(3): applying $$patch"; \
+	    patch -d $(3).staged -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
-	@touch $@
+	@rsync -rlp --checksum --delete --exclude=/build --exclude=__pycache__/ --out-format='$(3): %i %n' $(3).staged/ $(3)/
+	@rm -rf $(3).staged
+endef
+
+# the copy's synthesis follows each refresh and reruns only when its inputs' content changed;
+# a BUILD given on the command line reaches every sub-make, so the copy's own folder is named
+ECO_SYNTH = $(MAKE) -C $(ECO_SRC) synth BUILD=build THREADS=$(THREADS)
+
+$(ECO_SRC)/build/source.sha256: $(ECO_BUILD)/source.sha256
+	$(call copy_refresh,.,$(ECO_PATCHES),$(ECO_SRC))
+	$(ECO_SYNTH)
+	@cp $< $@
 
 ECO_PATHS = .files |= map($$root + .) | .inc |= map($$root + .) | .bench.files |= map($$root + .) \
 	| .bench.inc |= map($$root + .) | .bench.data |= map($$root + .) | .spec = $$root + .spec | .model = $$root + .model \
 	| .flow.config = $$root + .flow.config
 
+$(ECO_SRC)/design.json: $(ECO_SRC)/build/source.sha256 ;
+
 $(ECO_BUILD)/design.json: $(ECO_SRC)/design.json
 	jq --arg root $(ECO_SRC)/ '$(ECO_PATHS)' $< > $@
 
-# synthesis of the patched RTL, the reference of the equivalence proof
+# synthesis of the patched RTL, the reference of the equivalence proof; the copy's own make
+# is asked every time, since it decides by content
 eco-synth: $(ECO_SRC)/build/synth/dpc_cluster.v
 
-$(ECO_SRC)/build/synth/dpc_cluster.v: $(ECO_SRC)/design.json
-	$(MAKE) -C $(ECO_SRC) synth THREADS=$(THREADS)
+$(ECO_SRC)/build/synth/dpc_cluster.v: $(ECO_SRC)/build/source.sha256 FORCE
+	$(ECO_SYNTH)
 
 # the added logic alone, to be spliced in as gates
 $(ECO_BUILD)/logic/inputs.sha256: eco/busy_cycles_logic.sv eco/busy_cycles_logic.sdc tools/synth.tcl tools/tools.mk FORCE
@@ -122,17 +140,22 @@ $(ECO_BUILD)/eco/register_block.png: eco/picture.tcl $(ECO_BUILD)/final/dpc_clus
 
 eco-layout: $(ECO_BUILD)/gds/dpc_cluster.gds eco-report
 
-# the 1.0 view steps on the ECO's final database, which the sub-make takes as given
+# the 1.0 view steps on the ECO's final database, which the sub-make takes as given;
+# since it then never counts the layout as newer than the views, views of another
+# layout are removed first, known by the hash of the final DEF and GDS
 ECO_GIVEN = -o $(ECO_BUILD)/final/dpc_cluster.odb -o $(ECO_BUILD)/gds/dpc_cluster.gds
 eco-views: eco-layout
+	@sha256sum $(ECO_BUILD)/final/dpc_cluster.def $(ECO_BUILD)/gds/dpc_cluster.gds > $(ECO_BUILD)/views_layout.sha256
+	@cmp -s $(ECO_BUILD)/views_layout.sha256 $(ECO_BUILD)/views/layout.sha256 || rm -rf $(ECO_BUILD)/views
 	$(MAKE) views BUILD=$(ECO_BUILD) $(ECO_GIVEN)
+	@cp $(ECO_BUILD)/views_layout.sha256 $(ECO_BUILD)/views/layout.sha256
 
 eco-check-views: eco-views
 	$(MAKE) check-views BUILD=$(ECO_BUILD) $(ECO_GIVEN)
 
 # the ECO netlist proved equal to the patched RTL
 eco-equiv: $(ECO_SRC)/build/synth/dpc_cluster.v $(ECO_BUILD)/final/dpc_cluster.odb
-	$(MAKE) -C $(ECO_SRC) equiv EQUIV_NETLIST=$(realpath $(ECO_BUILD)/final/dpc_cluster.v) THREADS=$(THREADS)
+	$(MAKE) -C $(ECO_SRC) equiv BUILD=build EQUIV_NETLIST=$(realpath $(ECO_BUILD)/final/dpc_cluster.v) THREADS=$(THREADS)
 
 # the committed picture of the placement round the register block
 doc/eco_register_block.png: $(ECO_BUILD)/eco/register_block.png

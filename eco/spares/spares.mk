@@ -1,6 +1,6 @@
 # release 1.2, spare cells added to the routed 1.1 database; content_hash, LAYOUT_ENV,
-# LAYOUT_COMMON, PNR_RUN and the 1.1 rules come from the including Makefile and eco/eco.mk,
-# the distance check from scripts/spare_distance.mk
+# LAYOUT_COMMON, PNR_RUN and the 1.1 rules and copy_refresh come from the including Makefile
+# and eco/eco.mk, the distance check from scripts/spare_distance.mk
 SPARE_BUILD ?= $(BUILD)/release12
 SPARE_SRC := $(SPARE_BUILD)/src
 SPARE_PATCHES := $(sort $(wildcard eco/spares/*.patch))
@@ -19,15 +19,11 @@ spare-source: $(SPARE_BUILD)/design.json
 $(SPARE_BUILD)/source.sha256: $(ECO_BUILD)/source.sha256 $(SPARE_PATCHES) FORCE
 	$(call content_hash,$@,$(filter-out FORCE,$^))
 
-$(SPARE_SRC)/design.json: $(SPARE_BUILD)/source.sha256 $(ECO_SRC)/design.json
-	@rm -rf $(SPARE_SRC)
-	@mkdir -p $(SPARE_SRC)
-	tar -c -C $(ECO_SRC) --exclude=./build . | tar -x -C $(SPARE_SRC)
-	@for patch in $(SPARE_PATCHES); do \
-	    echo "spares: applying $$patch"; \
-	    patch -d $(SPARE_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
-	done
-	@touch $@
+$(SPARE_SRC)/build/source.sha256: $(SPARE_BUILD)/source.sha256 $(ECO_SRC)/build/source.sha256
+	$(call copy_refresh,$(ECO_SRC),$(SPARE_PATCHES),$(SPARE_SRC))
+	@cp $< $@
+
+$(SPARE_SRC)/design.json: $(SPARE_SRC)/build/source.sha256 ;
 
 $(SPARE_BUILD)/design.json: $(SPARE_SRC)/design.json
 	jq --arg root $(SPARE_SRC)/ '$(ECO_PATHS)' $< > $@
@@ -110,7 +106,7 @@ spare-check-views: spare-views
 
 # the 1.2 netlist proved equal to the 1.1 RTL
 spare-equiv: $(ECO_SRC)/build/synth/dpc_cluster.v $(SPARE_BUILD)/final/dpc_cluster.odb
-	$(MAKE) -C $(ECO_SRC) equiv EQUIV_NETLIST=$(realpath $(SPARE_BUILD)/final/dpc_cluster.v) THREADS=$(THREADS)
+	$(MAKE) -C $(ECO_SRC) equiv BUILD=build EQUIV_NETLIST=$(realpath $(SPARE_BUILD)/final/dpc_cluster.v) THREADS=$(THREADS)
 
 # the committed picture of the spares, each cluster ringed at its centre; the
 # picture is drawn at 0.2 um a pixel from the die's north-west corner
