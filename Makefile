@@ -147,6 +147,7 @@ help:
 	@echo "make sim-checkers  the same runs with the lane and bank port checkers, logs in $(CHECKER_SIM_DIR)"
 	@echo "make signoff  every stage to GDS and views, the sign-off command, and the skew, clock-drop, SLVT, scan and X checks"
 	@echo "make spare-layout, spare-views, spare-check-views, spare-equiv, spare-report  release 1.2, spare cells on the 1.1 database, in build/release12"
+	@echo "make r13-layout, r13-views, r13-check-views, r13-equiv, r13-report, r13-masks  release 1.3, rewired spares on the 1.2 database, in build/release13"
 	@echo "make views    the hand-off views in build/views; make check-views reads them back, check-views-bad refuses bad copies"
 	@echo "make ir-virus static IR of both rails at 1.25 times the power virus; ir-virus-bad, ir-maps, ir-skew, ir-place, ir-macro-bound"
 	@echo "make checks   the own checks of skew, clock-cell drop, SLVT, scan shift and reset; checks-bad refuses bad inputs"
@@ -162,3 +163,6 @@ include eco/spares/spares.mk
 
 # the spare-cell distance check
 include scripts/spare_distance.mk
+
+# release 1.3, a metal-only change on the spare cells of 1.2
+include eco/busy_clear/busy_clear.mk

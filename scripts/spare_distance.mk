@@ -11,13 +11,16 @@ SPARE_BAD_DIR ?= $(SPARE_DIR)/bad
 SPARE_CASES ?= tests/cases/spare_distance
 SPARE_CASE_KINDS ?= nand2,inv_x1,dffr,tielo
 SPARE_MOVE_UM ?= 30
+# spares that a metal change wired into the logic, which then count as logic cells
+SPARE_USED ?=
 
 spare_comma := ,
 SPARE_KIND_LIST = $(subst $(spare_comma), ,$(SPARE_KINDS))
 
 # $(call spare_check,DEF,KINDS[,TABLE])
 spare_check = python3 scripts/spare_distance.py --def $(1) $(addprefix --lef ,$(SPARE_LEFS)) \
-	--max-distance $(SPARE_MAX_DISTANCE) --max-extent $(SPARE_MAX_EXTENT) --kinds $(2) $(if $(3),--out $(3))
+	--max-distance $(SPARE_MAX_DISTANCE) --max-extent $(SPARE_MAX_EXTENT) --kinds $(2) $(if $(3),--out $(3)) \
+	$(if $(SPARE_USED),--used $(SPARE_USED))
 
 # a copy of a DEF without the components that PATTERN matches, its count of
 # components lowered to match

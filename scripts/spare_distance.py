@@ -172,6 +172,7 @@ def main():
     parser.add_argument("--max-distance", type=float, required=True)
     parser.add_argument("--max-extent", type=float, required=True)
     parser.add_argument("--kinds", required=True)
+    parser.add_argument("--used", default="", help="spares wired into the logic by a metal change, which count as logic cells")
     parser.add_argument("--out")
     args = parser.parse_args()
 
@@ -179,6 +180,7 @@ def main():
     if any(not kind for kind in kinds) or len(set(kinds)) != len(kinds):
         fail(f"kinds: empty or repeated kind in '{args.kinds}'")
 
+    used = {name for name in args.used.split(",") if name}
     macros = read_lefs(args.lef)
     units, components = read_def(args.def_path)
 
@@ -189,6 +191,7 @@ def main():
     unsized = {}
     unplaced = []
     bad_names = []
+    in_use = {}
     blocks = physical = 0
     for name, master, place, _ in components:
         size = macros.get(master, {}).get("size")
@@ -198,7 +201,14 @@ def main():
         if place is None:
             unplaced.append(name)
             continue
-        if name.startswith("spare_"):
+        if name in used:
+            match = SPARE_NAME.fullmatch(name)
+            if not match:
+                bad_names.append(name)
+                continue
+            in_use.setdefault(match.group(1), []).append(match.group(2))
+            logic.append((name, *centre(place, size, units)))
+        elif name.startswith("spare_"):
             match = SPARE_NAME.fullmatch(name)
             if not match or match.group(2) not in kinds:
                 bad_names.append(name)
@@ -220,6 +230,9 @@ def main():
         failures.append(f"name: {name} does not parse as spare_<cluster>_<kind> with a kind of --kinds")
     if not clusters and not bad_names:
         failures.append(f"no spare: {args.def_path} holds no spare_<cluster>_<kind> component")
+    found = {f"spare_{cluster}_{kind}" for cluster, names in in_use.items() for kind in names}
+    for name in sorted(used - found):
+        failures.append(f"name: {name} is listed as used but is no placed spare")
     if failures:
         for line in failures:
             print(f"FAIL {line}")
@@ -236,7 +249,8 @@ def main():
         missing = [kind for kind in kinds if kind not in cells]
         doubled = [kind for kind in kinds if len(cells.get(kind, ())) > 1]
         for kind in missing:
-            failures.append(f"cluster {name} lacks kind {kind}")
+            if kind not in in_use.get(name, ()):
+                failures.append(f"cluster {name} lacks kind {kind}")
         for kind in doubled:
             failures.append(f"cluster {name} holds {len(cells[kind])} cells of kind {kind}")
         if extent > args.max_extent + 1e-9:
@@ -277,6 +291,8 @@ def main():
           f"({worst_extent['name']}), limit {args.max_extent:g} um")
     for distance, name, cluster in heapq.nlargest(5, distances):
         print(f"  {distance:8.2f} um  {cluster:<5} {name}")
+    for cluster, names in sorted(in_use.items()):
+        print(f"  cluster {cluster}: {', '.join(sorted(names))} in use, so the cluster no longer counts as complete")
 
     if args.out:
         with open(args.out, "w") as stream:
