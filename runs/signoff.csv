@@ -53,3 +53,21 @@ dpc_cluster_r12,setup_slack_ns,0.012777
 dpc_cluster_r12,synth_cells,47825
 dpc_cluster_r12,timed_endpoints,29738
 dpc_cluster_r12,wire_length_um,511187
+dpc_cluster_r13,bench_lanes,4
+dpc_cluster_r13,bench_products_per_cycle,32
+dpc_cluster_r13,bench_workload_end_ns,4338.43
+dpc_cluster_r13,bench_workload_start_ns,1775.87
+dpc_cluster_r13,cell_area_um2,7445.29
+dpc_cluster_r13,core_area_um2,16262.5
+dpc_cluster_r13,die_area_um2,24805.6
+dpc_cluster_r13,excepted_endpoints,378
+dpc_cluster_r13,exceptions,10
+dpc_cluster_r13,hold_slack_ns,0.009369
+dpc_cluster_r13,lane_products_per_cycle,8
+dpc_cluster_r13,max_delays_ns,0.909
+dpc_cluster_r13,period_ns,0.909
+dpc_cluster_r13,power_mw,62.7167
+dpc_cluster_r13,setup_slack_ns,0.012362
+dpc_cluster_r13,synth_cells,47825
+dpc_cluster_r13,timed_endpoints,29738
+dpc_cluster_r13,wire_length_um,511272

@@ -47,6 +47,13 @@ step spare_source make spare-source
 step spare_design signoff run signoff/dpc_cluster_r12.toml --only lock,design --out "$build/signoff/ci_spare_design"
 step spare_distance_cases make spare-distance-cases
 
+# release 1.3: the copy with the change and its synthesis, the bench with the planted wrong
+# fixes, and the wire surgery on small cases
+step r13_source make r13-source
+step r13_function signoff run signoff/dpc_cluster_r13.toml --only lock,design,bench,faults \
+    --out "$build/signoff/ci_r13_function"
+step r13_wires_cases make r13-wires-cases
+
 echo
 [ -n "$failures" ] && echo "ci: failed:$failures"
 echo "$passed passed, $failed failed"

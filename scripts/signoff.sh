@@ -25,7 +25,7 @@ step() {
     failures="$failures $name"
     echo "signoff: $name FAILED in $((SECONDS - start)) s, see $log"
   fi
-  grep -E "^(SIGNOFF|latency|ir_virus|ir_skew|check_views|skew|port|clock_drop|slvt|scan|xcheck|eco|final|equiv|PASS|FAIL|bound|VDD|VSS|SS|FF|spare|spares|place|route)" "$log" | sed 's/^/    /'
+  grep -E "^(SIGNOFF|latency|ir_virus|ir_skew|check_views|skew|port|clock_drop|slvt|scan|xcheck|eco|final|equiv|PASS|FAIL|bound|VDD|VSS|SS|FF|spare|spares|place|route|masks|r13|apply|prune|join|splice)" "$log" | sed 's/^/    /'
 }
 
 # a failed stage leaves nothing to judge, so the run stops there
@@ -94,6 +94,30 @@ step spare_scan_refuses_spares make scan-spares-bad SCAN_NETLIST="$spare/final/d
 step spare_checkers make -C "$spare/src" sim-checkers
 step spare_xcheck make -C "$spare/src" xcheck
 step spare_proof make -C "$spare/src" proof-busy-wrap
+
+# release 1.3: the metal-only change on the 1.2 spares, its own sign-off and the same checks
+r13="$build/release13"
+r13_out="$build/signoff/dpc_cluster_r13"
+step r13_layout make r13-source r13-synth r13-layout r13-views
+step r13_command signoff run signoff/dpc_cluster_r13.toml -j "$threads" --out "$r13_out" ${SIGNOFF_FLAGS:-}
+step r13_masks make r13-masks
+step r13_equiv make r13-equiv
+step r13_spare_distance make r13-spare-distance
+step r13_spare_distance_refuses_bad make r13-spare-distance-bad
+step r13_ir_virus make ir-virus IR_LAYOUT="$r13/final/dpc_cluster" IR_SIGNOFF="$r13_out" IR_VIRUS_DIR="$r13/ir_virus"
+step r13_ir_macro_bound make ir-macro-bound IR_LAYOUT="$r13/final/dpc_cluster" IR_VIRUS_DIR="$r13/ir_virus"
+step r13_ir_skew make ir-skew IR_LAYOUT="$r13/final/dpc_cluster" IR_VIRUS_DIR="$r13/ir_virus" IR_SKEW_DIR="$r13/ir_skew"
+step r13_views make r13-check-views
+step r13_skew make check-skew SKEW_DB="$r13/final/dpc_cluster.odb" SKEW_SPEF="$r13/final/dpc_cluster.spef" \
+    CHECKS_DIR="$r13/checks"
+step r13_clock_drop make check-clock-drop IR_DEF="$r13/final/dpc_cluster.def" \
+    IR_VOLTAGES="$r13_out/ir/VDD.voltage.csv $r13_out/ir/VSS.voltage.csv"
+step r13_slvt make check-slvt SLVT_DESIGN="$r13/final/dpc_cluster.v"
+step r13_scan_shift make scan-shift SCAN_NETLIST="$r13/final/dpc_cluster.v" SCAN_CHAINS="$eco/scan/scan_chains.txt" \
+    SCAN_SPARE_PREFIX=spare_ CHECKS_DIR="$r13/checks"
+step r13_checkers make -C "$r13/src" sim-checkers
+step r13_xcheck make -C "$r13/src" xcheck
+step r13_proof make -C "$r13/src" proof-busy-wrap
 
 echo
 [ -n "$failures" ] && echo "signoff: failed:$failures"
