@@ -177,7 +177,7 @@ r13-equiv: $(R13_SRC)/build/synth/dpc_cluster.v $(R13_BUILD)/final/dpc_cluster.o
 
 # the committed picture of the rewired spares
 doc/busy_clear_spares.png: $(R13_BUILD)/report/register_block.png
-	convert $< -resize 640x $@
+	convert $< -resize 640x -colors 64 $@
 
 # the wire surgery on the small cases of tests/cases/wires, each output compared with
 # the expected one beside the case; the layers are fixed here, not taken from

@@ -29,6 +29,14 @@ close $file
 set spares [lsort -unique $spares]
 set nets [lsort -unique $nets]
 
+# old nets that took a branch to a spare, drawn whole in a colour of their own
+set file [open $build_dir/route/nets.txt]
+set branched [lsort -unique [lmap line [split [string trim [read $file]] "\n"] {
+    if {[string match eco13_* [lindex $line 1]]} continue
+    lindex $line 1
+}]]
+close $file
+
 # the window round the used spares and the new nets
 set boxes {}
 foreach name $spares {
@@ -45,7 +53,8 @@ set y1 [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] - $margin}
 set x2 [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] + $margin}]
 set y2 [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] + $margin}]
 set area [lmap value [list $x1 $y1 $x2 $y2] { expr {$value / double($dbu)} }]
-puts [format "picture: %d spares and %d new nets, window %.2f %.2f %.2f %.2f um" [llength $spares] [llength $nets] {*}$area]
+puts [format "picture: %d spares, %d new nets and %d old nets with a branch, window %.2f %.2f %.2f %.2f um" \
+    [llength $spares] [llength $nets] [llength $branched] {*}$area]
 
 set view {
     gui::set_display_controls "*" visible false
@@ -61,6 +70,9 @@ set view {
     }
     foreach name $::nets {
         select -type Net -name $name -highlight 1
+    }
+    foreach name $::branched {
+        select -type Net -name $name -highlight 2
     }
     gui::clear_selections
     save_image -area $::area -resolution 0.02 $::env(PICTURE_PNG)

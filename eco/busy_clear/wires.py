@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Wire surgery on a DEF for a metal-only change.
-
-prune: the nets whose pins changed lose the wires that served only a pin taken off
-them, on the allowed layers; wires on other layers stay as they are.
-splice: the wires that the router drew for the new nets and branches are added
-to the pruned DEF.
-"""
+"""Wire surgery on a DEF for a change of the metal layers alone."""
 
 import argparse
 import re
@@ -214,6 +208,23 @@ def path(neighbours, members, sources, targets):
     return None
 
 
+def loose(neighbours, alive, index):
+    """Whether the statement can go without splitting the wires that remain."""
+    around = neighbours[index] & alive
+    if len(around) <= 1:
+        return True
+    members = alive - {index}
+    first = next(iter(around))
+    reached = {first}
+    stack = [first]
+    while stack and not around <= reached:
+        for other in neighbours[stack.pop()] & members:
+            if other not in reached:
+                reached.add(other)
+                stack.append(other)
+    return around <= reached
+
+
 def trunk(elements, neighbours, members, pin_shapes):
     """The statements on the paths that join the pins, with those that touch a pin."""
     touching = [{index for index in members if elements[index].touches(boxes)} for boxes in pin_shapes]
@@ -320,22 +331,27 @@ def prune(arguments):
                     fail(f"{net}: '{elements[index].text}' touches a pin taken off but is not on an allowed layer")
                 alive.discard(index)
 
-        # then what served only those pins, with the patches on it, except what lies on
-        # other layers and the path that still joins it to the kept wires
+        # then what served only those pins, cut back from the pins taken off: a statement
+        # goes when it lies on an allowed layer, touches no kept pin, and is a loose end or
+        # joins nothing that its neighbours do not join without it
         core = trunk(elements, neighbours, alive, kept_pins)
         branch = set()
         for piece in pieces(neighbours, alive - core):
             if piece & served:
                 branch |= piece
-        stay = set()
-        for index in branch & alive:
+        anchored = {index for index in alive if any(elements[index].touches(boxes) for boxes in kept_pins)}
+        queue = [other for index in everything - alive for other in neighbours[index] & alive]
+        while queue:
+            index = queue.pop()
+            if index not in alive or index not in branch or index in anchored:
+                continue
             if not elements[index].masks() <= allowed:
-                joined = path(neighbours, alive, {index}, core)
-                stay |= joined if joined else {index}
-        for index in branch & alive:
-            if elements[index].kind == "patch" and neighbours[index] & stay:
-                stay.add(index)
-        alive -= branch - stay
+                continue
+            if not loose(neighbours, alive, index):
+                continue
+            alive.discard(index)
+            queue.extend(neighbours[index] & alive)
+        stay = branch & alive
         for index in alive:
             if any(elements[index].touches(boxes) for boxes in removed_pins):
                 fail(f"{net}: '{elements[index].text}' still touches a pin taken off")
@@ -360,7 +376,7 @@ def prune(arguments):
         # wires left on other layers that now serve no pin
         stub = 0
         if kept_pins:
-            stub = len(stay - core)
+            stub = len(stay - anchored)
         elif alive:
             fail(f"{net}: wires on layers outside {sorted(allowed)} remain on a net with one pin")
 
