@@ -232,7 +232,7 @@ Release 1.2
 -----------
 
 Release 1.2 adds 640 spare cells to the routed database of release 1.1 with no
-change of function, and is the netlist to integrate. From this release a fix of
+change of function, and is the base of release 1.3. From this release a fix of
 the block can be made in the metal layers alone, by connecting spares. ``make
 spare-views`` writes the same set of views to ``build/release12/views`` from
 the final database of 1.2, and ``make spare-check-views`` reads them back in
@@ -323,6 +323,67 @@ c37      180.9, 75.9        lattice over the lanes, crossbar and band
 c38      181.2, 34.8        lattice over the lanes, crossbar and band
 c39      183.0, 3.6         lattice over the lanes, crossbar and band
 =======  =================  ========================================================
+
+
+Release 1.3
+-----------
+
+Release 1.3 is the netlist to integrate. It adds CONTROL bit 4, which clears
+BUSY_CYCLES alone, and reads revision 3 in ID (``0xD9C0_0403`` with four
+lanes), as "dpc_cluster interface" describes in ``build/release13/src/doc``
+(``make r13-source``). It is a metal-only change of the routed 1.2 database:
+two spare cells of the register block's cluster are wired into the logic, and
+every cell, fill cell and placement stays as in 1.2. ``make r13-views`` writes
+the views to ``build/release13/views`` and ``make r13-check-views`` reads them
+back.
+
+The chip's metal respin orders five masks:
+
+=======  ====================================================================
+mask     change
+=======  ====================================================================
+M1       the pads of the vias added onto and taken off the cells' pins
+V1       vias onto the pins of the two spares and of their new loads
+M2       new wires, and the tie-high branches to the used spare pins removed
+V2       vias between the new M2 and M3 wires
+M3       new wires, and the old branch to ``read_hold[0]`` cut back
+=======  ====================================================================
+
+The cells' pins are drawn on M1, so every via onto a pin puts its pad on the
+M1 mask, while no M1 wire is added or removed. The base layers, V3, M4 to M9
+and their vias are those of 1.2, as sign-off's frozen check holds them
+(``V0``, ``V3`` to ``V9``, ``M4`` to ``M9`` and the pad layer). The wiring on the four masks differs from 1.2 on ten
+nets: the two new nets, six old nets that gained a branch to a spare input,
+the tie-high net of cluster c05 and the old output of the NOR2 that the
+change replaces, which keeps no wire.
+
+The change list is ``eco/busy_clear/changes.tsv``:
+
+=============================  ==================================================
+spare                          function in 1.3
+=============================  ==================================================
+``spare_c05_aoi22``            the address and data decode of the busy count's
+                               clear, now taking CONTROL bit 3 or bit 4, which
+                               replaces the NOR2 ``u_regs/eco_253_`` at input E
+                               of ``u_regs/eco_254_``; the NOR2 stays in place
+                               with no load
+``spare_c05_ao22``             the next state of ``read_hold[0]``, which reads 1
+                               on an ID read
+=============================  ==================================================
+
+Each used spare keeps one input on the tie-high net. The spares used and left:
+
+==============================  =====  =======================================
+cell                            used   left
+==============================  =====  =======================================
+``AOI22x1_ASAP7_75t_R``         1      39 (every cluster but c05)
+``AO22x1_ASAP7_75t_R``          1      39 (every cluster but c05)
+every other kind                0      as in 1.2, one or two in every cluster
+==============================  =====  =======================================
+
+That leaves 638 spares, and 39 of the 40 clusters complete. Every placed logic
+cell, the two used spares included, still lies within 25 um of a complete
+cluster (``make r13-spare-distance``).
 
 
 Pins
