@@ -89,24 +89,26 @@ statements, up to M6) on its net as a dead end, and two least-area patches were 
 The new nets
 ------------
 
-From ``make r13-report`` at SS, with the flow's extraction. Slack is the worst path through the
-net in the function mode; the first two are the spares' outputs.
+From ``make r13-report`` at SS, with the flow's extraction. Every new wire runs on M2 and M3,
+joined by V2; the only M1 shapes are the pads of the V1 vias onto the pins. "New" is the wire
+that the router drew for the net or its branch, "net" the whole net after the change. Slack is
+the worst path through the net in the function mode; the first two nets are the spares' outputs.
 
-===============================  =========  =======  ===========  ===========  ==========
-net                              wire (um)  load     driver slew  setup (SS)   hold (FF)
-===============================  =========  =======  ===========  ===========  ==========
-``eco13_busy_clear_select``      11.36      2.95 fF  75.0 ps      +296.2 ps    (false path)
-``eco13_read_hold_d_0``          10.44      2.72 fF  48.4 ps      +9.1 ps      +88.2 ps
-``u_reg_cdc/_036_`` (branch)     21.70      8.09 fF  126.1 ps     +304.3 ps    +42.8 ps
-``u_reg_cdc/_037_`` (branch)     18.44      6.27 fF  101.0 ps     +319.6 ps    +36.9 ps
-``u_reg_cdc/_066_`` (branch)     24.10      8.51 fF  131.7 ps     +60.5 ps     +45.5 ps
-``u_reg_cdc/_068_`` (branch)     25.35      7.24 fF  115.0 ps     +146.4 ps    +39.7 ps
-``eco_read_hold_d_0`` (branch)   18.70      4.57 fF  75.7 ps      +9.1 ps      +88.2 ps
-``u_regs/eco_039_`` (branch)     13.46      4.82 fF  81.3 ps      +9.1 ps      +98.6 ps
-===============================  =========  =======  ===========  ===========  ==========
+===============================  ========  ========  =======  ===========  ==========  ==========
+net                              new (um)  net (um)  load     driver slew  setup (SS)  hold (FF)
+===============================  ========  ========  =======  ===========  ==========  ==========
+``eco13_busy_clear_select``      11.36     11.36     2.95 fF  75.0 ps      +296.2 ps   (none)
+``eco13_read_hold_d_0``          10.44     10.44     2.72 fF  48.4 ps      +9.1 ps     +88.2 ps
+``u_reg_cdc/_036_`` (branch)     14.08     21.70     8.09 fF  126.1 ps     +304.3 ps   +42.8 ps
+``u_reg_cdc/_037_`` (branch)     9.90      18.44     6.27 fF  101.0 ps     +319.6 ps   +36.9 ps
+``u_reg_cdc/_066_`` (branch)     14.72     24.10     8.51 fF  131.7 ps     +60.5 ps    +45.5 ps
+``u_reg_cdc/_068_`` (branch)     11.50     25.35     7.24 fF  115.0 ps     +146.4 ps   +39.7 ps
+``eco_read_hold_d_0`` (branch)   12.39     18.70     4.57 fF  75.7 ps      +9.1 ps     +88.2 ps
+``u_regs/eco_039_`` (branch)     5.31      13.46     4.82 fF  81.3 ps      +9.1 ps     +98.6 ps
+===============================  ========  ========  =======  ===========  ==========  ==========
 
 The clear select runs from the held write data of ``reg_clk`` into ``core_clk``, a crossing
-with no hold check. The two x1 spares drive their nets of 10 to 11 um with slews of 48 and 75
+with no hold check in the function mode. The two x1 spares drive their nets of 10 to 11 um with slews of 48 and 75
 ps, well inside the library's limit, so the plan's claim that an x1 spare drives a net of its
 reach without a buffer holds here. No slew, load or fanout limit is broken, and no hold miss
 needed a spare buffer.
