@@ -385,6 +385,15 @@ That leaves 638 spares, and 39 of the 40 clusters complete. Every placed logic
 cell, the two used spares included, still lies within 25 um of a complete
 cluster (``make r13-spare-distance``).
 
+The ports, pins and LEF abstract are those of 1.2 (the abstract lists the same
+pins and obstructions, with the supply pins in another order). The timing
+models change only where the new logic lies on a path. The block's minimum
+period at SS grows from 883.3 to 899.9 ps, since the read of ID and
+BUSY_CYCLES into ``read_hold[0]`` now passes the AO22. In shift mode, where
+``test_mode`` passes ``reg_rst_n`` straight to the register block, the setup
+of ``reg_rst_n`` to ``core_clk`` grows by up to 68 ps at SS and 29 ps at FF
+for the same reason. Every other port arc moves by 1.6 ps or less.
+
 
 Pins
 ----
