@@ -30,6 +30,7 @@ R18  r13_spares.rst           sign-off       +12.5       0         +9.4         
 R19  r13_spares.rst           sign-off       +12.8       0         +9.4          n/a       0    7,445
 R20  r14_release_1_2.rst      sign-off       +12.8       0         +9.4          n/a       0    7,445
 R21  r15_busy_clear.rst       sign-off       +12.4       0         +9.4          n/a       0    7,445
+R22  r16_release_1_3.rst      sign-off       +12.4       0         +9.4          n/a       0    7,445
 ===  =======================  =============  ==========  ========  ============  ========  ===  ==========
 
 R01 gives the synthesis tool's own estimate of the layout with ideal clocks. R03 and R04 rest on
@@ -53,4 +54,5 @@ and failed on it. R19 is the layout with one cluster fewer. R20 is release 1.2 w
 1.0 and 1.1 beside it, built from a fresh clone.
 R21 is release 1.3, the metal-only change on the spares of R20's layout built again; it has no
 global route of the whole block, and its first sign-off failed only on the frozen check, which
-held M1, where the new vias draw their pads.
+held M1, where the new vias draw their pads. R22 is release 1.3
+with releases 1.0, 1.1 and 1.2 beside it, built from a fresh clone.
