@@ -31,6 +31,8 @@ R19  r13_spares.rst           sign-off       +12.8       0         +9.4         
 R20  r14_release_1_2.rst      sign-off       +12.8       0         +9.4          n/a       0    7,445
 R21  r15_busy_clear.rst       sign-off       +12.4       0         +9.4          n/a       0    7,445
 R22  r16_release_1_3.rst      sign-off       +12.4       0         +9.4          n/a       0    7,445
+R23  r17_grade_trial.rst      tree           -42.7       -3.84     +1.3          n/a       n/a  not read
+R24  r18_grade.rst            sign-off       +19.0       0         +7.8          0         0    7,504
 ===  =======================  =============  ==========  ========  ============  ========  ===  ==========
 
 R01 gives the synthesis tool's own estimate of the layout with ideal clocks. R03 and R04 rest on
@@ -56,3 +58,7 @@ R21 is release 1.3, the metal-only change on the spares of R20's layout built ag
 global route of the whole block, and its first sign-off failed only on the frozen check, which
 held M1, where the new vias draw their pads. R22 is release 1.3
 with releases 1.0, 1.1 and 1.2 beside it, built from a fresh clone.
+R23 is the 1.3 RTL synthesized and laid out with the 1.2 GHz grade's constraints, read by path
+class after placement and after the tree; its global route missed by 68.1 ps and detailed
+routing was not started. R24 is release 2.0, the grade's frozen RTL laid out by the grade's flow
+in the development folder and signed off there, not from a fresh clone.

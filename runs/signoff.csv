@@ -17,6 +17,24 @@ dpc_cluster,setup_slack_ns,0.011259
 dpc_cluster,synth_cells,47672
 dpc_cluster,timed_endpoints,29608
 dpc_cluster,wire_length_um,507162
+dpc_cluster_1g2,bench_lanes,4
+dpc_cluster_1g2,bench_products_per_cycle,32
+dpc_cluster_1g2,bench_workload_end_ns,3984.43
+dpc_cluster_1g2,bench_workload_start_ns,1635.89
+dpc_cluster_1g2,cell_area_um2,7503.79
+dpc_cluster_1g2,core_area_um2,16262.5
+dpc_cluster_1g2,die_area_um2,24805.6
+dpc_cluster_1g2,excepted_endpoints,378
+dpc_cluster_1g2,exceptions,10
+dpc_cluster_1g2,hold_slack_ns,0.007766
+dpc_cluster_1g2,lane_products_per_cycle,8
+dpc_cluster_1g2,max_delays_ns,0.833
+dpc_cluster_1g2,period_ns,0.833
+dpc_cluster_1g2,power_mw,70.9985
+dpc_cluster_1g2,setup_slack_ns,0.019008
+dpc_cluster_1g2,synth_cells,48280
+dpc_cluster_1g2,timed_endpoints,29809
+dpc_cluster_1g2,wire_length_um,529490
 dpc_cluster_eco,bench_lanes,4
 dpc_cluster_eco,bench_products_per_cycle,32
 dpc_cluster_eco,bench_workload_end_ns,4338.43

@@ -71,8 +71,20 @@ proc ps {value} {
     }
     format %.3f [expr {$value * $::ps_per_unit}]
 }
-set setup [ps [worst_slack -max]]
-set hold [ps [worst_slack -min]]
+# the worst slack over the endpoints inside the block; the ports are judged one by one
+# below, where an output of the hand-off constraints may be tighter than the flow's
+proc inside_worst {delay} {
+    set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 100000 -endpoint_path_count 1]
+    foreach path $paths {
+        if {![get_property [get_property $path endpoint] is_port]} {
+            return [get_property $path slack]
+        }
+    }
+    return 1e30
+}
+set setup [ps [inside_worst max]]
+set hold [ps [inside_worst min]]
+puts "$role $mode $lib_corner: worst setup $setup ps inside the block, [ps [worst_slack -max]] ps at any endpoint"
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
 set unconstrained 0
 regexp {(\d+) unconstrained endpoint} $text -> unconstrained

@@ -54,6 +54,19 @@ step r13_function signoff run signoff/dpc_cluster_r13.toml --only lock,design,be
     --out "$build/signoff/ci_r13_function"
 step r13_wires_cases make r13-wires-cases
 
+# release 2.0: the grade's copy, its bench with the planted faults, its flow through placement
+# with the pins of the 1.0 floorplan (which 1.1 to 1.3 keep), the equivalence of that netlist
+# and the early sign-off
+g20="$build/release20/src"
+step g20_source make g20-source
+step g20_function signoff run signoff/dpc_cluster_1g2.toml --only lock,design,bench,faults \
+    --out "$build/signoff/ci_g20_function"
+step g20_placement make -C "$g20" place check-floorplan BUILD=build PIN_DEF="$PWD/$build/floorplan/dpc_cluster.def"
+step g20_equivalence make -C "$g20" equiv BUILD=build EQUIV_NETLIST="$PWD/$g20/build/place/dpc_cluster.v" \
+    EQUIV_DIR=build/place/equiv
+step g20_early signoff run signoff/dpc_cluster_1g2.toml --early "$g20/build/place/dpc_cluster.def" \
+    --out "$build/signoff/ci_g20_early"
+
 echo
 [ -n "$failures" ] && echo "ci: failed:$failures"
 echo "$passed passed, $failed failed"

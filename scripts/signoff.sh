@@ -25,7 +25,7 @@ step() {
     failures="$failures $name"
     echo "signoff: $name FAILED in $((SECONDS - start)) s, see $log"
   fi
-  grep -E "^(SIGNOFF|latency|ir_virus|ir_skew|check_views|skew|port|clock_drop|slvt|scan|xcheck|eco|final|equiv|PASS|FAIL|bound|VDD|VSS|SS|FF|spare|spares|place|route|masks|r13|apply|prune|join|splice)" "$log" | sed 's/^/    /'
+  grep -E "^(SIGNOFF|latency|ir_virus|ir_skew|check_views|skew|port|clock_drop|slvt|scan|xcheck|eco|final|equiv|PASS|FAIL|bound|VDD|VSS|SS|FF|spare|spares|place|route|masks|r13|apply|prune|join|splice|g20|classes)" "$log" | sed 's/^/    /'
 }
 
 # a failed stage leaves nothing to judge, so the run stops there
@@ -118,6 +118,33 @@ step r13_scan_shift make scan-shift SCAN_NETLIST="$r13/final/dpc_cluster.v" SCAN
 step r13_checkers make -C "$r13/src" sim-checkers
 step r13_xcheck make -C "$r13/src" xcheck
 step r13_proof make -C "$r13/src" proof-busy-wrap
+
+# release 2.0: the 1.2 GHz grade, laid out from its own RTL in the 1.3 copy by the copy's flow,
+# its own sign-off and the same checks, run by the copy's make on its own build folder
+g20="$build/release20/src"
+g20_out="$build/signoff/dpc_cluster_1g2"
+g20_in_copy=(make -C "$g20" BUILD=build THREADS="$threads" PIN_DEF="$PWD/$build/release13/final/dpc_cluster.def")
+step g20_layout make g20-source g20-layout g20-views
+step g20_command signoff run signoff/dpc_cluster_1g2.toml -j "$threads" --out "$g20_out" ${SIGNOFF_FLAGS:-}
+step g20_pins make g20-pins
+step g20_pins_refuse_bad make g20-pins-bad
+step g20_equiv make g20-equiv
+step g20_pins_def "${g20_in_copy[@]}" check-pins
+step g20_pins_def_refuse_bad "${g20_in_copy[@]}" check-pins-bad
+step g20_spare_distance "${g20_in_copy[@]}" check-spares
+step g20_spare_distance_refuses_bad "${g20_in_copy[@]}" check-spares-bad
+step g20_ir_virus "${g20_in_copy[@]}" ir-virus IR_SIGNOFF="$PWD/$g20_out"
+step g20_ir_macro_bound "${g20_in_copy[@]}" ir-macro-bound
+step g20_ir_skew "${g20_in_copy[@]}" ir-skew
+step g20_views make g20-check-views
+step g20_skew "${g20_in_copy[@]}" check-skew SKEW_DB=build/final/dpc_cluster.odb SKEW_SPEF=build/final/dpc_cluster.spef
+step g20_clock_drop "${g20_in_copy[@]}" check-clock-drop IR_DEF=build/final/dpc_cluster.def \
+    IR_VOLTAGES="$PWD/$g20_out/ir/VDD.voltage.csv $PWD/$g20_out/ir/VSS.voltage.csv"
+step g20_slvt "${g20_in_copy[@]}" check-slvt SLVT_DESIGN=build/final/dpc_cluster.v
+step g20_scan_shift "${g20_in_copy[@]}" scan-shift SCAN_NETLIST=build/final/dpc_cluster.v SCAN_SPARE_PREFIX=spare_
+step g20_checkers "${g20_in_copy[@]}" sim-checkers
+step g20_xcheck "${g20_in_copy[@]}" xcheck
+step g20_proof "${g20_in_copy[@]}" proof-busy-wrap
 
 echo
 [ -n "$failures" ] && echo "signoff: failed:$failures"

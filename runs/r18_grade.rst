@@ -1,0 +1,54 @@
+R24: release 2.0, the 1.2 GHz grade, laid out and signed off in development
+===========================================================================
+
+The grade's frozen RTL (run R23) was laid out by the grade's own flow in ``build/release20/src``
+(``make g20-layout g20-views``, 4 threads): pins taken from the 1.3 final DEF and read back, 41
+spare clusters placed before the clock tree, hold repaired with RVT buffers, and each data
+port's buffer put back after every repair. The first layout of this state failed sign-off's
+electrical check on ``fill_tdata[118]``, which the placement's setup repair had joined to an XOR
+of the check tree with no buffer between; ``port_buffers`` in the grade's ``flow/platform.tcl``
+now restores it, and the layout was built again. Sign-off then ran on
+``signoff/dpc_cluster_1g2.toml`` with ``--record``::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  power        4 of 4 items passed
+    PASS  faults       5 of 5 items passed
+    figures: ... power_mw=70.999 period_ns=0.833 setup_slack_ns=0.019008 hold_slack_ns=0.007766 ...
+    SIGNOFF PASS dpc_cluster_1g2: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Flow and project checks of the same layout:
+
+=====================================  ===============================================
+item                                   release 2.0 (R24)
+=====================================  ===============================================
+placed, ideal clocks                   -17.3 ps (TNS -0.16 ns)
+after the tree and repair, SS          +7.7 ps, hold +10.2 ps
+global route after repair              -4.3 ps, no overflow
+final, flow, func SS / FF              +14.7 / +141.2 ps setup, +26.6 / +9.9 ps hold
+sign-off, worst setup / hold           +19.0 / +7.8 ps
+cells, cell area                       53,376, 7,503.8 um2 (1.3: 52,877, 7,445.3)
+workload power (sign-off)              71.0 mW (1.3: 62.7 mW), estimate
+SLVT share, spares counted             12.90% (1.3: 11.3%)
+core clock skew, SS                    27.4 ps; port-register spread 9.7 ps
+spares                                 41 clusters, 820 cells (164 SLVT), 20.28 um
+pins                                   543 signal pins equal to 1.3 in the DEF and LEF
+scan shift                             pass, 8 chains
+equivalence, checkers, X, wrap proof   pass
+IR at 1.25x (88.75 mW), VDD / VSS      2.27% / 1.99% (1.3: 1.97% / 1.84%), pass
+clock-cell drop at 1.25x               within 1.6%, pass
+macros in the IR run                   3.74 to 4.13 mW (256x64), 2.44 to 2.47 (256x32)
+=====================================  ===============================================
+
+What failed or was not run
+--------------------------
+
+- ``make g20-check-views`` fails in shift mode only: the Liberty model's ``fill_tlast`` arcs are
+  5.2 ps (setup) and 6.6 ps (hold) more pessimistic than flat timing at SS, against the check's
+  5 ps bar. The function-mode views pass. The check's whole-block slack now compares the
+  endpoints inside the block, since the grade's worst path ends at a drain output, where the
+  hand-off constraints are known to be tighter than the flow's; the ports stay judged one by one.
+- The 1.25x IR run, its macro bound, the clock-cell drop and ir-skew passed on this layout, run
+  by hand in the copy; their figures beyond the table above were not read into this record.
+- No release run from a fresh clone has been made with 2.0 in it.
