@@ -44,11 +44,20 @@ macros in the IR run                   3.74 to 4.13 mW (256x64), 2.44 to 2.47 (2
 What failed or was not run
 --------------------------
 
-- ``make g20-check-views`` fails in shift mode only: the Liberty model's ``fill_tlast`` arcs are
-  5.2 ps (setup) and 6.6 ps (hold) more pessimistic than flat timing at SS, against the check's
-  5 ps bar. The function-mode views pass. The check's whole-block slack now compares the
-  endpoints inside the block, since the grade's worst path ends at a drain output, where the
-  hand-off constraints are known to be tighter than the flow's; the ports stay judged one by one.
+- ``make g20-check-views`` failed on these views in shift mode only: the Liberty model's
+  ``fill_tlast`` arcs were 5.2 ps (setup) and 6.6 ps (hold) more pessimistic than flat timing at
+  SS, against the check's 5 ps bar. The function-mode views passed. The check's whole-block
+  slack now compares the endpoints inside the block, since the grade's worst path ends at a
+  drain output, where the hand-off constraints are known to be tighter than the flow's; the
+  ports stay judged one by one. Cause, found afterwards: models written from the shift SDC with
+  ``scan_en`` held at 1 gave ``fill_tlast`` the same wrong checks, and those written with
+  ``scan_en`` free gave its flat figures to 0.005 ps, while flat timing of ``fill_tlast`` (its
+  three endpoints, the ``D`` pins of ``u_fill``'s ready, last-seen and discard flops) is the
+  same with and without the constant. The grade's ``flow/views.tcl`` now writes the shift model
+  with ``scan_en`` free, and ``check-views`` still holds it against flat timing with ``scan_en``
+  at 1. ``make g20-views g20-check-views`` on this layout then passed every view: shift SS 2,304
+  arcs within 1.448 ps, shift FF within 1.750 ps, function SS / TT / FF within 1.448 / 0.992 /
+  1.749 ps.
 - The 1.25x IR run, its macro bound, the clock-cell drop and ir-skew passed on this layout, run
   by hand in the copy; their figures beyond the table above were not read into this record.
 - No release run from a fresh clone has been made with 2.0 in it.
