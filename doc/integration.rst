@@ -328,7 +328,7 @@ c39      183.0, 3.6         lattice over the lanes, crossbar and band
 Release 1.3
 -----------
 
-Release 1.3 is the netlist to integrate. It adds CONTROL bit 4, which clears
+Release 1.3 is the netlist to integrate for the 1.1 GHz part. It adds CONTROL bit 4, which clears
 BUSY_CYCLES alone, and reads revision 3 in ID (``0xD9C0_0403`` with four
 lanes), as "dpc_cluster interface" describes in ``build/release13/src/doc``
 (``make r13-source``). It is a metal-only change of the routed 1.2 database:
@@ -393,6 +393,85 @@ BUSY_CYCLES into ``read_hold[0]`` now passes the AO22. In shift mode, where
 ``test_mode`` passes ``reg_rst_n`` straight to the register block, the setup
 of ``reg_rst_n`` to ``core_clk`` grows by up to 68 ps at SS and 29 ps at FF
 for the same reason. Every other port arc moves by 1.6 ps or less.
+
+
+Release 2.0, the 1.2 GHz part
+-----------------------------
+
+Release 2.0 is the netlist of the chip's faster part, whose clusters run at
+1.2 GHz (``core_clk`` 833 ps). It carries the function of release 1.3 and reads
+revision 4 in ID (``0xD9C0_0404`` with four lanes), as "dpc_cluster
+interface" describes in ``build/release20/src/doc`` (``make g20-source``). It
+is a new implementation of every layer, from its own RTL, so it shares no
+mask with 1.0 to 1.3, and the chip takes one set of masks for each part.
+
+``make g20-views`` writes the same set of views as ``make views``, by the same
+steps, to ``build/release20/src/build/views``: GDS, final netlist, LEF
+abstract, parasitics at SS, TT and FF, and a Liberty model and an SDC for
+function mode at SS, TT and FF and shift mode at SS and FF. The SDCs and
+models are at 833 ps on ``core_clk``, with the same uncertainty, derates,
+port delays, loads and driving cell as those of the 1.1 GHz part. ``make
+g20-check-views`` reads them back as ``make check-views`` does. On the layout
+of run R24 the SDCs gave the flow's worst setup and hold slack in every case,
+and the models held every figure of flat timing within 1.75 ps (2,152 figures
+of each function model and 2,304 of each shift model). The shift models are
+written with ``scan_en`` free rather than held at 1: with it held, the model
+writer gave ``fill_tlast`` setup and hold checks 5.2 and 6.6 ps worse than any
+path of flat timing under the same constraints, whose figures the constant
+does not change. The hand-off shift SDCs still hold ``scan_en`` at 1.
+
+What the chip changes for the 1.2 GHz part:
+
+- Nothing at the tile or the pins. The outline (186.354 x 133.110 um), the
+  keep-out and the 543 signal pins with their shapes, layers and order are
+  those of 1.3: sign-off's frozen check holds the ports, pins, pin order and
+  outline to the 1.3 final DEF, and ``make g20-pins`` finds the LEF footprint
+  and every signal pin's direction, layer and shape equal to those of the 1.3
+  abstract. The power grid is built by the same design, with VDD and VSS on
+  the M8 and M9 meshes. The port timing budgets are the same in picoseconds,
+  so the neighbours keep their delays.
+- The netlist, the GDS, the parasitics and the timing views are those of 2.0.
+  ``core_clk`` runs at 833 ps; ``reg_clk`` stays at 5.0 ns and shift at 10 ns.
+  In function mode each reset pin is bounded by one ``core_clk`` period,
+  833 ps, to its first synchronizer stage.
+- Power and IR drop: the workload draws 71.0 mW at TT (sign-off's power check
+  of run R24, against 62.7 mW for 1.3), so the power-virus load for IR is
+  88.75 mW. At that load the block's own drop is 15.9 mV (2.27%) on VDD and
+  13.9 mV (1.99%) on VSS, which leaves the chip 0.73 and 1.01 points of the
+  3% budget (1.3: 1.03 and 1.16). The worst clock cells drop 1.62% (VDD) and
+  1.48% (VSS), within the 2% for clock cells, so the chip's share there is
+  0.38 and 0.52 points. The bump grid is the same.
+- Spares for a metal-only fix: the grade places 41 clusters with 820 spare
+  cells before its clock tree, each cluster with SLVT twins of a NAND2, an
+  AOI22, an AO22 and a buffer (164 SLVT spares), since a fix on a critical
+  path at 833 ps can't take an x1 RVT gate. The spares are named ``spare_*``
+  and are marked do-not-touch like those of 1.2, and every logic cell lies
+  within 20.28 um of a complete cluster (``make -C build/release20/src
+  check-spares``).
+
+The clock reference arrivals that the 2.0 SDCs use, from the same register
+search as in section "Constraints" (ps):
+
+======  ==========  ==================  ==================
+corner  clock       early arrival (ps)  late arrival (ps)
+======  ==========  ==================  ==================
+SS      core_clk    248.451             294.120
+SS      reg_clk     265.575             307.858
+TT      core_clk    179.168             209.510
+TT      reg_clk     182.261             210.480
+FF      core_clk    139.453             162.889
+FF      reg_clk     134.311             154.436
+======  ==========  ==================  ==================
+
+At SS the stream inputs thus get ``-max 794.120`` and ``-min 248.451`` on
+``core_clk``, and the stream outputs ``-max 251.549``. The minimum period of
+``core_clk`` in the SS function model is 818.3 ps (899.9 ps for 1.3), and
+sign-off's worst setup slack at SS is +19.0 ps at 833 ps. The interface's
+cycle behaviour at every port is that of 1.3; inside, the stream gates take
+their reset from a synchronizer of their own, and the fill and command check
+trees are registered at their second level with the pair still in cycle
+``t + 1`` ("dpc_cluster specification", section "Fill and drain paths", in
+``build/release20/src/doc``).
 
 
 Pins

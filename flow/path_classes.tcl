@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 # the failing setup paths of one stage at the slow corner, counted by class, then
-# again after every cell on a failing path is given its SLVT twin
+# again after every cell on a failing path is given its SLVT twin; on the final
+# stage, with its extracted parasitics, the worst path of every class instead
 set stage [expr {[info exists ::env(CLASS_STAGE)] ? $::env(CLASS_STAGE) : "place"}]
 set report_file $::env(CLASS_REPORT)
 set swap_rounds 6
@@ -11,9 +12,13 @@ if {$stage ne "place"} {
     set ::clock_tree_built 1
 }
 read_modes
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$stage eq "final"} {
+    read_spef $build_dir/final/$design.spef
+} else {
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 set_mode func
 
 # classes by start and end, first match wins
@@ -44,19 +49,20 @@ proc class_of {start end} {
     return other
 }
 
-proc failing_ends {} {
-    find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -scenes slow
+proc failing_ends {{slack_max 0}} {
+    find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max -scenes slow
 }
 
-proc class_table {label} {
+proc class_table {label {slack_max 0}} {
     set count [dict create]
     set worst [dict create]
     set example [dict create]
     foreach name $::class_names {
         dict set count $name 0
-        dict set worst $name 0.0
+        dict set worst $name [expr {$slack_max > 0 ? 1e30 : 0.0}]
     }
-    foreach path_end [failing_ends] {
+    set ::worst_ends [dict create]
+    foreach path_end [failing_ends $slack_max] {
         set start [get_full_name [get_property $path_end startpoint]]
         set end [get_full_name [get_property $path_end endpoint]]
         set slack [get_property $path_end slack]
@@ -65,17 +71,28 @@ proc class_table {label} {
         if {$slack < [dict get $worst $name]} {
             dict set worst $name $slack
             dict set example $name "$start -> $end"
+            dict set ::worst_ends $name [list $start $end]
         }
     }
     set lines {}
     foreach name $::class_names {
-        set line [format "%-8s %-14s %6d %8.1f" $label $name [dict get $count $name] [dict get $worst $name]]
+        set value [dict get $worst $name]
+        set line [format "%-8s %-14s %6d %8s" $label $name [dict get $count $name] \
+            [expr {$value > 1e29 ? "none" : [format %.1f $value]}]]
         if {[dict exists $example $name]} {
             append line "  [dict get $example $name]"
         }
         lappend lines $line
     }
     return $lines
+}
+
+proc get_pins_or_ports {name} {
+    set found [get_pins -quiet $name]
+    if {[llength $found] == 0} {
+        set found [get_ports $name]
+    }
+    return $found
 }
 
 proc slvt_share {} {
@@ -92,6 +109,30 @@ proc slvt_share {} {
         }
     }
     expr {100.0 * $slvt / $cells}
+}
+
+# final: every endpoint by class, with the full report of each class's worst path
+if {$stage eq "final"} {
+    set lines [list "stage final, slow corner, func mode, extracted: endpoints by class" \
+        [format "%-8s %-14s %6s %8s  %s" when class count worst "worst path"]]
+    lappend lines {*}[class_table final 1e6]
+    set out [open $report_file w]
+    puts $out [join $lines "\n"]
+    foreach name $class_names {
+        if {![dict exists $worst_ends $name]} {
+            continue
+        }
+        lassign [dict get $worst_ends $name] start end
+        puts $out "\nclass $name"
+        with_output_to_variable text {
+            report_checks -path_delay max -scenes slow -from [get_pins_or_ports $start] \
+                -to [get_pins_or_ports $end] -format full_clock_expanded -digits 1
+        }
+        puts $out $text
+    }
+    close $out
+    puts [join $lines "\n"]
+    exit
 }
 
 set lines [list "stage $stage, slow corner, func mode: failing endpoints by class" \

@@ -8,7 +8,7 @@ G20_PATCHES := $(sort $(wildcard grade/*.patch))
 G20_PIN_DEF := $(R13_BUILD)/final/dpc_cluster.def
 G20_MAKE = $(MAKE) -C $(G20_SRC) BUILD=build THREADS=$(THREADS) PIN_DEF=$(abspath $(G20_PIN_DEF))
 
-.PHONY: g20-source g20-synth g20-layout g20-views g20-check-views g20-equiv g20-trial g20-classes \
+.PHONY: g20-source g20-synth g20-layout g20-views g20-check-views g20-equiv g20-trial g20-classes g20-classes-final \
 	g20-pins g20-pins-bad
 
 # the 1.3 copy with the grade's patches and its design description
@@ -74,6 +74,10 @@ g20-classes: g20-layout
 	$(call g20_classes,$(G20_SRC),place)
 	$(call g20_classes,$(G20_SRC),cts)
 
+# the worst path of each class on the grade's final database, with its extracted parasitics
+g20-classes-final: g20-layout
+	$(call g20_classes,$(G20_SRC),final)
+
 # the grade's LEF footprint and signal pins against those of 1.3, and the check's refusal of
 # a copy of the 1.3 abstract with one pin moved a track
 G20_LEF_CHECK = python3 scripts/lef_pins.py --macro dpc_cluster
@@ -93,3 +97,7 @@ g20-pins-bad: r13-views
 	@grep -q "^FAIL pin cmd_chk\[0\]: shapes" $(G20_BUILD)/pins_bad.log || \
 	    { cat $(G20_BUILD)/pins_bad.log; echo "lef_pins failed for another reason"; exit 1; }
 	@echo "lef_pins refuses an abstract with cmd_chk[0] moved a track"
+
+# the grade's layout picture for the records, from its final stage's picture
+doc/grade_layout.png: $(G20_SRC)/build/final/dpc_cluster.png
+	convert $< -resize 640x $@

@@ -102,3 +102,23 @@ step                        placed (ps)  tree (ps)   global (ps)  final (ps)
 Runs 2 to 5 were made in a development folder, not by ``make``, and their figures are those of
 the flow's own reports; they had neither the grade's spare stage nor its hold-repair rule. Run
 R24 is the frozen RTL laid out by the grade's flow.
+
+SLVT share and leakage
+----------------------
+
+The frozen RTL laid out by the grade's flow (run R24) has 12.90% SLVT cells with the spares
+counted, against 11.34% for release 1.3 (``make check-slvt`` on each final netlist). Leakage,
+read with ``report_power`` on each final database at SS and from sign-off's power check at TT,
+taking the macros' 1.289 mW, which their typical-only models give at every corner:
+
+===========================  ==============  ==============  ==========
+leakage of the cells         release 1.3     release 2.0     change
+===========================  ==============  ==============  ==========
+SS, ``report_power``         0.443 mW        0.531 mW        +0.087 mW
+TT, sign-off power check     0.063 mW        0.078 mW        +0.014 mW
+===========================  ==============  ==============  ==========
+
+The rise, about a fifth at either corner, comes from the SLVT cells and the 499 cells that the
+grade adds (53,376 placed against 52,877). At SS it is 0.1% of the 78.8 mW that
+``report_power`` gives there with its default activity; at TT it is 0.02% of the 71.0 mW
+workload.
