@@ -8,7 +8,7 @@ G20_PATCHES := $(sort $(wildcard grade/*.patch))
 G20_PIN_DEF := $(R13_BUILD)/final/dpc_cluster.def
 G20_MAKE = $(MAKE) -C $(G20_SRC) BUILD=build THREADS=$(THREADS) PIN_DEF=$(abspath $(G20_PIN_DEF))
 
-.PHONY: g20-source g20-synth g20-layout g20-views g20-check-views g20-equiv g20-trial g20-classes g20-classes-final \
+.PHONY: g20-source g20-synth g20-layout g20-views g20-check-views g20-equiv g20-trial g20-classes g20-classes-final g20-review-paths \
 	g20-pins g20-pins-bad
 
 # the 1.3 copy with the grade's patches and its design description
@@ -101,3 +101,13 @@ g20-pins-bad: r13-views
 # the grade's layout picture for the records, from its final stage's picture
 doc/grade_layout.png: $(G20_SRC)/build/final/dpc_cluster.png
 	convert $< -resize 640x $@
+
+# the paths that the review findings GR-1 and GR-3 name, by stage of the grade's layout
+g20-review-paths: g20-layout
+	@for stage in place cts final; do \
+	    echo "review paths: $(G20_SRC), $$stage"; \
+	    ( cd $(G20_SRC) && REVIEW_STAGE=$$stage REVIEW_REPORT=build/review_paths_$$stage.txt BUILD_DIR=build \
+	        THREADS=$(THREADS) $(PNR_RUN) $(abspath flow/review_paths.tcl) > build/review_paths_$$stage.log 2>&1 ) || \
+	        { tail -n 20 $(G20_SRC)/build/review_paths_$$stage.log; echo "review paths of $$stage failed"; exit 1; }; \
+	    head -n 7 $(G20_SRC)/build/review_paths_$$stage.txt; \
+	done

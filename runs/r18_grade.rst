@@ -41,6 +41,42 @@ clock-cell drop at 1.25x               within 1.6%, pass
 macros in the IR run                   3.74 to 4.13 mW (256x64), 2.44 to 2.47 (256x32)
 =====================================  ===============================================
 
+Review findings GR-1 to GR-5
+----------------------------
+
+Read on the same layout after the run (``make g20-review-paths``, ``runs/r18_grade_review_paths.txt``
+with the full report of each worst path; setup slack at SS in function mode, ps):
+
+=============================================  ==========  =========  ===========  ======
+paths                                          finding     placed     after tree   final
+=============================================  ==========  =========  ===========  ======
+fill port bits to the fill tree's registers    GR-1        -8.0       +7.4         +17.3
+those registers to ``fill_chk``                GR-1        +4.1       +24.1        +23.1
+command bits to the command tree's registers   GR-1        +191.2     +20.1        +36.6
+those registers to ``cmd_chk``                 GR-1        +210.6     +164.4       +167.2
+``u_stream_reset`` to ``drain_tvalid``         GR-3        +39.1      +46.3        +46.0
+``u_stream_reset`` to ``fill_tready``          GR-3                                +65.2
+=============================================  ==========  =========  ===========  ======
+
+Placed and after-tree figures use estimated wires, the final ones the flow's extraction. The
+placed figures count port budgets against ideal clocks, which is why the command tree reads
+so much better there than after the tree. In the trial (R23) the fill tree missed by 42.1 ps
+after the tree; the 1.3 structure had no registers inside the trees.
+
+- GR-2: no lane stage changed; the planted lane faults ``operand_extra_stage`` and
+  ``lane_valid_reset`` were caught on the grade's RTL (sign-off's faults check, 5 of 5).
+- GR-4: 41 clusters of 20 cells each (``flow/spares.tcl`` of the grade): two SDFHx1, a
+  DFFASRHQNx1, NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO22x1, XOR2x1, XNOR2x1, INVx1, INVx4, BUFx2
+  and BUFx4 in RVT, the SLVT twins NAND2x1, AOI22x1, AO22x2 and BUFx4f, and a tie-high and a
+  tie-low cell; 1,927 inputs tied, no design cell moved. Every logic cell lies within 20.28 um
+  of a complete cluster (limit 25 um) and no cluster spreads over more than 3.61 um (limit
+  8 um). The SLVT share with the spares counted is 12.90%.
+- GR-5: in sign-off's power report each element bank draws 3.34 to 3.73 mW in the workload
+  window before the limits file's 0.4 mW addition (3.74 to 4.13 mW with it), each scale bank
+  0.94 and 0.97 mW (2.44 and 2.47 with 1.5 mW added), so every element bank stands at 3.27 mW
+  or more. The 1.25 times IR run takes each macro at the larger of that and its figure (3.27
+  and 1.64 mW) before scaling.
+
 What failed or was not run
 --------------------------
 
