@@ -96,4 +96,5 @@ What failed or was not run
   1.749 ps.
 - The 1.25x IR run, its macro bound, the clock-cell drop and ir-skew passed on this layout, run
   by hand in the copy; their figures beyond the table above were not read into this record.
-- No release run from a fresh clone has been made with 2.0 in it.
+- No release run from a fresh clone was made in this run; R25 (``runs/r19_release_2_0.rst``)
+  is that run, and it rebuilt this layout byte for byte.

@@ -33,6 +33,7 @@ R21  r15_busy_clear.rst       sign-off       +12.4       0         +9.4         
 R22  r16_release_1_3.rst      sign-off       +12.4       0         +9.4          n/a       0    7,445
 R23  r17_grade_trial.rst      tree           -42.7       -3.84     +1.3          n/a       n/a  not read
 R24  r18_grade.rst            sign-off       +19.0       0         +7.8          0         0    7,504
+R25  r19_release_2_0.rst      sign-off       +19.0       0         +7.8          0         0    7,504
 ===  =======================  =============  ==========  ========  ============  ========  ===  ==========
 
 R01 gives the synthesis tool's own estimate of the layout with ideal clocks. R03 and R04 rest on
@@ -61,4 +62,5 @@ with releases 1.0, 1.1 and 1.2 beside it, built from a fresh clone.
 R23 is the 1.3 RTL synthesized and laid out with the 1.2 GHz grade's constraints, read by path
 class after placement and after the tree; its global route missed by 68.1 ps and detailed
 routing was not started. R24 is release 2.0, the grade's frozen RTL laid out by the grade's flow
-in the development folder and signed off there, not from a fresh clone.
+in the development folder and signed off there, not from a fresh clone. R25 is release 2.0 with releases
+1.0 to 1.3 beside it, built from a fresh clone; its 2.0 layout is that of R24 byte for byte.
