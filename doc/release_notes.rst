@@ -1,0 +1,630 @@
+dpc_cluster release notes
+=========================
+
+``dpc_cluster`` is released as the netlist, layout and hand-off views of one flat block. Each
+release is built from its commit by ``SIGNOFF_FLAGS=--release make signoff`` from a fresh clone
+with an empty build folder. The command builds every earlier release beside it and runs the
+sign-off command with the release bars and then every project check on each. Each figure below
+names the run that made it, and "Runs" lists the record of each run. The SRAM macros have
+typical-only models, so every figure that rests on them (timing through a macro, macro power, IR
+drop, the hand-off timing models where a path meets a macro) is an estimate.
+
+Release 3.0
+-----------
+
+Release 3.0 is the dense tile. It carries the function of release 1.3 at 909 ps (``core_clk``) in
+a 1.4:1 outline of at most 21,500 um2, and reads revision 0x05 in ID. Its figures are given here
+once its release run is made.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz grade (833 ps at SS), a new implementation from the RTL to the GDS that
+drops into the 1.3 tile. It keeps the outline, keep-out, pins, ports and I/O budgets in
+picoseconds of 1.3, carries the function of 1.3 and reads revision 4 in ID. It keeps the macro
+row, keep-out and pins and is laid out anew (``doc/grade_layout.png``, drawn by ``make
+doc/grade_layout.png``). The integration notes, section "Release 2.0, the 1.2 GHz
+part", give 2.0 as the netlist and views of the 1.2 GHz part and what the chip changes for it,
+which is nothing at the tile or the pins.
+
+Changes
+~~~~~~~
+
+The sources of 2.0 are the patches in ``grade/``, applied to a copy of the 1.3 copy in
+``build/release20/src``, whose own make lays it out (``make g20-layout``, ``g20-views``,
+``g20-check-views``, ``g20-equiv``, ``g20-pins``). ``grade/grade.mk`` holds the targets. These
+are the changes from 1.3:
+
+- RTL (``grade/02_rtl.patch``). Each change is called for by a path report of the trial at 833 ps
+  (run R23). The stream gates take their reset from a synchronizer of their own in the bank band
+  (review finding GR-3). The fill engine's next states are selected by ``fill_tvalid``, and the
+  fill port bits are written into the first free entry whether a beat comes or not. The drain
+  output register and its buffer became one three-entry queue read at its head. The parity check
+  trees are registered at their second level with the pair still in cycle ``t + 1`` (GR-1). No
+  lane stage and no port's cycle behaviour changed (GR-2). In the trial the 1.3 RTL placed at
+  -78.8 ps and the frozen RTL at -17.3 ps (2.1%).
+- Flow (``grade/04_flow.patch``). The pins are taken from the 1.3 final DEF and read back, 41
+  spare clusters are placed before the clock tree with SLVT twins of a NAND2, an AOI22, an AO22
+  and a buffer (GR-4), hold is repaired with RVT cells only, each port's buffer is restored after
+  repair, and the shift-mode Liberty models are written with ``scan_en`` free (integration notes,
+  section "Release 2.0, the 1.2 GHz part").
+- Specification, interface and review table (``grade/05_documents.patch``). They give the
+  budgets at 833 ps, the fill and drain paths, the stream reset, the spares at 833 ps, revision
+  0x04, and rows GR-1 to GR-5 with the run or test that shows each (run R24).
+- Sign-off configuration ``signoff/dpc_cluster_1g2.toml``. It holds the grade's locked limits, a
+  ``[frozen]`` table from the 1.3 final DEF that keeps ports, pins, pin order and outline, and the
+  1.0 and 1.3 planted faults rebased on the grade's sources.
+
+Release run
+~~~~~~~~~~~
+
+Release 2.0 is built from commit ``b14c1ba``. ``SIGNOFF_FLAGS=--release make signoff`` from a
+fresh clone with an empty build folder (run R25, 151 minutes) built releases 1.0, 1.1, 1.2, 1.3
+and 2.0. Each ended in SIGNOFF PASS under the release bars, and all 83 project-check steps passed.
+The 1.0 to 1.3 final DEFs came out byte for byte as released, and the 2.0 final DEF is that of the
+development run R24, so the reports read on the R24 layout hold for the release.
+
+Figures
+~~~~~~~
+
+The limits are those of 1.3 apart from the period. Figures are sign-off's unless the row says
+otherwise. The IR rows are the project's 1.25x run (``make ir-virus``) with its macro bound, and
+the clock-cell drop row is ``make check-clock-drop`` on sign-off's own IR maps at the workload's
+power. The model's minimum period is the one that the SS function model gives ``core_clk``, and
+sign-off's is the period less its worst setup slack at SS. The reports of run R24 give the worst
+path of each class (``make g20-classes-final``) and the paths of each review finding by stage
+(``make g20-review-paths``).
+
+================================  ===========================  ===========================
+figure                            release 1.3 (R22)            release 2.0 (R25)
+================================  ===========================  ===========================
+period of ``core_clk``            909 ps                       833 ps
+setup, function, SS / TT / FF     +12.4 / +118.1 / +173.1 ps   +19.0 / +103.8 / +148.0 ps
+hold, function, SS / TT / FF      +24.7 / +16.2 / +9.4 ps      +26.9 / +18.7 / +7.8 ps
+setup, shift, SS / TT / FF        +3,562 / +3,703 / +3,781 ps  +3,551 / +3,688 / +3,762 ps
+hold, shift, SS / TT / FF         +24.7 / +16.2 / +9.4 ps      +26.9 / +16.9 / +7.8 ps
+minimum period at SS, model       899.9 ps                     818.3 ps
+minimum period at SS, sign-off    896.6 ps                     814.0 ps
+workload power, TT                62.7 mW (32.1 in macros)     71.0 mW (36.9 in macros)
+leakage of the cells, TT / SS     0.063 / 0.443 mW             0.078 / 0.531 mW
+IR at 1.25x, VDD / VSS            1.97% / 1.84%                2.27% / 1.99%
+  bounded from the macro pins     1.90-2.44%, 1.73-2.12%       2.08-2.87%, 1.87-2.43%
+  at clock buffers and gates      1.38% / 1.21%                1.62% / 1.48%
+clock-cell drop, sign-off's IR    1.13% / 1.05%                1.31% / 1.27%
+core clock skew, SS / FF          23.1 / 18.4 ps               27.4 / 20.5 ps
+  with the 1.25x drop (estimate)  26.2 / 18.7 ps               32.2 / 20.5 ps
+port-register spread, SS / FF     6.2 / 7.5 ps                 9.7 / 6.2 ps
+SLVT cells, spares counted        11.34%                       12.90%
+placed cells, cell area           52,877, 7,445.3 um2          53,376, 7,503.8 um2
+spares, logic cell to a cluster   638 left, 21.89 um           820 (164 SLVT), 20.28 um
+================================  ===========================  ===========================
+
+Closed
+~~~~~~
+
+- The 1.2 GHz grade, from the trial of the 1.3 RTL at 833 ps by path class to a frozen RTL placed
+  within 2.1% of the period, laid out by its own flow in the 1.3 tile and signed off under the
+  release bars with its ``[frozen]`` table from the 1.3 final DEF (ports, pins, pin order,
+  outline) and five planted faults rebased on its sources. The LEF footprint and signal pins equal
+  those of 1.3 (``make g20-pins``, which ``make g20-pins-bad`` shows failing on a pin moved a
+  track), and so do the pins in the DEF (``check-pins`` and ``check-pins-bad`` in the copy).
+- Every project check runs on 2.0 as on 1.3. These are scan shift through all eight chains with
+  the spares counted apart, skew and port spread, the 1.25x IR run with the macros at 3.27 and
+  1.64 mW and its macro bound, the clock-cell drop, SLVT with the spares, ir-skew, spare distance
+  and its refusal, the views and their checks, the white-box checkers, the four-state reset run
+  and the wrap proof. The 2.0 netlist is proven equal to the 2.0 RTL.
+- Review findings GR-1 to GR-5 each have their run or test (run R24).
+
+Open
+~~~~
+
+No check fails on these.
+
+- The stream gates' own synchronizer samples the reset pin apart from the core's, so it may rise
+  an edge apart from the core's reset and release in the same cycle as the core or up to two
+  cycles later, never earlier. The specification argues from the engines' ready and valid, which
+  stay 0 in the first two cycles after a reset, that this does not show at the ports. No
+  simulation places the two synchronizers an edge apart.
+- The shift-mode timing models are written with ``scan_en`` free, because with it held at 1 the
+  model writer gave ``fill_tlast`` checks 5.2 and 6.6 ps worse than flat timing under the same
+  constraints. The cause inside the model writer was not found. The models are checked against
+  flat timing with ``scan_en`` at 1 (largest difference 1.75 ps).
+- Hold at FF is +7.8 ps, below the +9.4 ps of 1.3, since the SLVT cells that close setup also
+  shorten short paths. The chip's flat timing of the block may read hold a few picoseconds worse
+  than the block alone.
+- The IR share left to the chip at 1.25 times shrinks to 0.73 points on VDD (1.3: 1.03), with the
+  macros' typical-only models and estimated power.
+- Sign-off's mutant draw on the grade's RTL leaves a second survivor beside the lane valid mutant,
+  the reset value of ``update_step`` in lane 1's normalization set to 1 (19 of 20 caught in
+  control logic). Read in the RTL, it updates the running sum once after a reset and holds the
+  lane's clock gate open for that cycle, and the next DOT's first block takes zero in place of the
+  running sum, so no port shows it. The locked bench was not changed.
+- The trial's RTL steps 2 to 4 were run in a development folder, so only the 1.3 RTL at 833 ps
+  (``make g20-trial``) and the frozen RTL can be rebuilt by make.
+
+Release 1.3
+-----------
+
+Release 1.3 adds CONTROL bit 4, which clears BUSY_CYCLES alone, so that the firmware can restart
+its utilization count without clearing the parity-error and completion counts that the error
+handler reads. Bit 3 still clears all four counters, both bits in one write act, and ID reads
+revision 3. The change rewires two spare cells of release 1.2 by metal alone
+(``doc/busy_clear_spares.png``).
+
+Changes
+~~~~~~~
+
+The patches in ``eco/busy_clear/`` change the RTL, the interface and specification, the reference
+model and the bench of a copy of the 1.2 copy (``build/release13/src``). The bench's regs run
+checks bit 4 alone in mid-count while busy, bits 3 and 4 together in traffic, a clear in a busy
+cycle, the other three counters left as they were, and ID 0x03. It checks them against the model,
+on the RTL and, in sign-off, on both netlists.
+
+The change is made on the routed 1.2 database as a production metal-only ECO. Every cell, fill
+included, stays where 1.2 put it. The change list (``eco/busy_clear/changes.tsv``) wires in two
+spares of cluster c05 at the register block. Its AOI22 takes the place of a NOR2 in the busy
+count's clear decode, now fed by bit 3 or bit 4, and its AO22 sets bit 0 of the read data on an ID
+read. ``make r13-equiv`` proves the 1.3 netlist equal to the 1.3 RTL.
+
+The stages of ``eco/busy_clear/`` each read and write their own files. They move the listed pins,
+cut the old wires back on the allowed masks, route the two new nets and six branches to old nets
+on M2 and M3 with every other net held as it is, splice the new wiring in, check the design rules
+round the change and then run the 1.0 final stage and the GDS (``make r13-layout``, about two
+minutes). The cells' pins are on M1, so each new via draws its pad on M1, and the change touches
+five masks, M1, V1, M2, V2 and M3. ``make r13-masks`` holds the wiring of every other mask, the
+cells and the special nets to 1.2.
+
+Sign-off's configuration ``signoff/dpc_cluster_r13.toml`` keeps the ports, base layers,
+placement, pins, pin order, outline and clock tree of the 1.2 final database and holds every
+other mask. Its goals are no cell added, removed, resized or moved and at most 20 nets rerouted
+(twice the change list's 10). Its two ``[[fault]]`` entries plant the likely wrong fixes, bit 4
+clearing all four counters and bit 3 no longer clearing BUSY_CYCLES, and the bench fails each.
+The record of run R21 gives the development of the change, with the change list, the masks, each
+new net's length, load, slew and slack, and the worst paths before and after.
+
+Release run
+~~~~~~~~~~~
+
+Release 1.3 is built from commit ``89a68d5``. ``SIGNOFF_FLAGS=--release make signoff`` from a
+fresh clone with an empty build folder rebuilt releases 1.0, 1.1 and 1.2 and then the 1.3 change
+on the 1.2 database, and ran the four sign-offs with the release bars and every project check on
+each, in 135 minutes (run R22). All four configurations gave SIGNOFF PASS with nothing open
+(``dpc_cluster``, ``dpc_cluster_eco`` and ``dpc_cluster_r12`` with 30 checks passed each,
+``dpc_cluster_r13`` with 31), and all 63 project-check steps passed. The four final DEFs are byte
+for byte those of the development builds, so 1.0, 1.1 and 1.2 came out as released. Sign-off
+counted no cell added, removed, resized or moved and 10 nets rerouted. Against 1.2 the worst
+setup slack at SS moved by 0.4 ps and hold by at most 0.4 ps, and the power and IR figures did not
+move. The commits after ``89a68d5`` up to the record of run R22 touch only the README, the
+integration notes and the run records.
+
+Figures
+~~~~~~~
+
+Figures come from run R22. The distance is to the nearest complete cluster of the spares that
+remain.
+
+=======================================  ====================  =============================
+target                                   limit                 release 1.3 (R22)
+=======================================  ====================  =============================
+setup, function, SS / TT / FF            0 ps or more          +12.4 / +118.1 / +173.1 ps
+hold, function, SS / TT / FF             0 ps or more          +24.7 / +16.2 / +9.4 ps
+setup and hold, shift, SS / FF           0 ps or more          +3,562 / +9.4 ps
+throughput per lane                      8.0 products a cycle  8.0 (32 with four lanes)
+SLVT cells                               35% at most           11.3%
+static IR drop per rail, power virus     2.4% at most          1.47% (10.3 mV)
+  at 1.25 times the power virus          3% at most            1.97% VDD, 1.84% VSS
+  the same, bounded from the macro pins  3% at most            1.90-2.44%, 1.73-2.12%
+  at clock buffers and gates, 1.25x      2% at most            1.38% VDD, 1.21% VSS
+core clock skew, SS / FF                 80 ps at most         23.1 / 18.4 ps
+  with the 1.25x drop at clock cells     80 ps at most         26.2 / 18.7 ps (estimate)
+port-register spread, SS / FF            30 ps of the mean     6.2 / 7.5 ps
+DRC, router markers                      none                  0, 0
+LVS                                      clean                 clean
+placed standard cells                    about 50,000          52,237, 640 spares, 10 macros
+outline                                  24,806 um2 at most    the same as 1.0 (frozen)
+ECO: cells moved / added                 0 / 0                 0 / 0
+ECO: masks changed, nets rerouted        base layers frozen,   M1, V1, M2, V2, M3, 10 nets
+                                         20 nets at most
+logic cell to a spare cluster            25 um at most         21.9 um (2 spares used)
+power virus (the workload) power         (estimate)            62.7 mW, 32.1 mW of it macros
+hand-off views                           as planned            all built and read back
+=======================================  ====================  =============================
+
+The new read path to ``read_hold[0]`` passes the AO22 and is now the block's worst setup path at
+SS in the flow's timing (+9.1 ps against +15.0 ps in 1.2), while sign-off reads +12.4 ps for the
+block. The x1 spares drive their new nets of 10.4 and 11.4 um (2.7 and 3.0 fF) with a slew of 48
+and 75 ps at SS, so the plan's claim that an x1 spare drives a net of its reach needs no buffer
+holds on this example.
+
+Closed
+~~~~~~
+
+- CONTROL bit 4 and revision 3, specified, modelled and checked by the bench against the model,
+  with two planted wrong fixes that the bench fails (sign-off's faults check).
+- The first fix made with the spares, as a metal-only change of the routed 1.2 database. Two
+  spares of cluster c05 are wired in by a readable change list, no cell is added, removed, resized
+  or moved, the wiring of five masks changes and every other mask is held (``make r13-masks``,
+  which ``make r13-masks-bad`` shows failing when V2 and M3 may not change). ``make
+  r13-wires-cases`` runs the wire surgery on small good and bad cases. The 1.3 netlist is proven
+  equal to the 1.3 RTL and the 1.2 netlist is not. Every project check runs on 1.3 as on 1.2, the
+  spare distance over the 638 spares that remain (21.9 um to the nearest complete cluster, ``make
+  r13-spare-distance``, which refuses a used spare that the layout lacks).
+- The plan's claim that an x1 spare drives a net of its reach without a buffer is measured on the
+  two routed nets (slew 48 and 75 ps at SS over 10.4 and 11.4 um).
+- The release copies are refreshed in place by content, so their own build folders, and the 1.1
+  synthesis that the 1.1 and 1.2 sign-offs read, survive a change of any project file, and the
+  1.1 copy's synthesis follows each refresh. The view steps of 1.1 remove views of another layout,
+  as those of 1.2 and 1.3 do.
+
+Open
+~~~~
+
+No check fails on these.
+
+- The bench cannot tell in which core cycle a write of CONTROL bit 4 alone lands, since the
+  register crossing leaves it free, so a bit 4 clear that also counted its own busy cycle would
+  pass every run. The bit 3 check pins its cycle by COMPLETED, which bit 4 leaves alone. The
+  equivalence proof against the 1.3 RTL covers the netlist.
+- The old wire from ``u_regs/eco_189_`` to ``read_hold[0]`` is cut on M3 just above the flop,
+  below its first V3 via, so the rest of it (16 statements, climbing to M6 and back down to the
+  cut) stays on that net as a dead end, which the extraction and the timing include. The NOR2
+  ``u_regs/eco_253_`` that the AOI22 replaces stays in place with no load. The read path through
+  the new AO22 is now the block's worst setup path at SS in the flow's timing (+9.1 ps, while
+  sign-off's worst is +12.4 ps).
+- The scratch routing session reports about 36 markers where a branch meets its net's held wires,
+  which are one net in the layout. The joined layout is checked round the change, and in full by
+  the final stage and by sign-off's DRC and LVS. The masks check compares the components, special
+  nets and every net's wiring, not the via definitions or rows.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the routed database of release 1.1 as a change of the base layers
+with no change of function, so that from the chip's next base-layer tapeout a fix of the block can
+be made in metal alone. It adds 640 spare cells in 40 clusters over the whole core
+(``doc/spares.png``).
+
+Spare plan
+~~~~~~~~~~
+
+The 1.2 copy of "dpc_cluster specification", section "Spare cells", derives the plan (the patch
+in ``eco/spares/``, read in ``build/release12/src/doc``). A cluster holds 16 regular-threshold
+cells for the fixes that a metal-only change would need. They are two scan flops, the kit's flop
+with a reset, NAND2, NOR2, AOI22, OAI22, AO22, XOR2, XNOR2, two inverters, two buffers, and a
+tie-high and a tie-low cell that hold every spare input. One cluster stands at the centre of each
+control unit (sequencer, register block with its crossing, address generators, the two parity
+checkers, BIST), a 20 um lattice covers the lanes, the crossbar and the bank-port band, and
+further clusters cover what is left, none at a channel mouth, in the keep-out or in a macro halo.
+That gives 40 clusters and 640 spares (1.23% of the cells), with every placed logic cell within
+25 um of a cluster's centre. Spare outputs are open, the spare flops' clocks are tied low and in
+no chain, and every spare and its tie nets are marked do-not-touch.
+
+Layout
+~~~~~~
+
+The stages of ``eco/spares/`` each read and write a database of their own. The fill comes out of
+the 1.1 final database, the clusters are placed in free sites with every 1.1 cell locked, the ties
+are connected, only the 80 tie nets are routed, and the 1.0 final stage puts the fill back and
+writes the netlist before the GDS. ``make spare-layout`` runs them in about a minute.
+
+``signoff/dpc_cluster_r12.toml`` takes the same locked limits and the 1.1 design, and a
+``[frozen]`` table from the 1.1 final database (ports, placement, pins, pin order, outline, clock
+tree and logic). The spares are excepted from it by name, since both comparisons count each spare
+flop as an added register. Its own goals are no cell moved, at most 1,280 added (twice the plan's
+640 spares) and the 1.0 outline. The 1.2 netlist is proven equal to the 1.1 RTL (``make
+spare-equiv``), and ``make spare-distance`` measures the distance of every logic cell to its
+nearest cluster on the final DEF and fails above 25 um (``make spare-distance-bad`` shows it
+failing). The record of runs R17 to R19 gives the spares, with the distance, power, IR and the
+worst paths before and after.
+
+Release run
+~~~~~~~~~~~
+
+Release 1.2 is built from commit ``7e22066``. ``SIGNOFF_FLAGS=--release make signoff`` from a
+fresh clone with an empty build folder rebuilt release 1.0, the 1.1 ECO on its database and the
+1.2 spares on the 1.1 database, and ran the three sign-offs with the release bars and every
+project check on each, in 110 minutes (run R20). All three configurations gave SIGNOFF PASS with
+nothing open (``dpc_cluster``, ``dpc_cluster_eco`` and ``dpc_cluster_r12``, 30 checks passed
+each), all 46 project-check steps passed, and the three final DEFs are byte for byte those of the
+development builds. Sign-off counted 640 cells added, none moved, removed or resized, and 302 nets
+rerouted (the 80 tie nets and the neighbours that the router moved). Against 1.1 the worst slack
+of each corner moved by at most 1 ps, the workload power by 5 uW and the IR figures not at all.
+The commits after ``7e22066`` up to the record of run R20 touch only the README, the integration
+notes and the run records.
+
+Figures
+~~~~~~~
+
+Figures come from run R20, which also gives the skew with the 1.25x drop of releases 1.0 and 1.1.
+
+=======================================  ====================  =============================
+target                                   limit                 release 1.2 (R20)
+=======================================  ====================  =============================
+setup, function, SS / TT / FF            0 ps or more          +12.8 / +118.1 / +173.1 ps
+hold, function, SS / TT / FF             0 ps or more          +25.1 / +16.2 / +9.4 ps
+setup and hold, shift, SS / FF           0 ps or more          +3,563 / +9.4 ps
+throughput per lane                      8.0 products a cycle  8.0 (32 with four lanes)
+SLVT cells                               35% at most           11.3%
+static IR drop per rail, power virus     2.4% at most          1.47% (10.3 mV)
+  at 1.25 times the power virus          3% at most            1.97% VDD, 1.84% VSS
+  the same, bounded from the macro pins  3% at most            1.90-2.44%, 1.73-2.12%
+  at clock buffers and gates, 1.25x      2% at most            1.38% VDD, 1.21% VSS
+core clock skew, SS / FF                 80 ps at most         23.1 / 18.4 ps
+  with the 1.25x drop at clock cells     80 ps at most         26.2 / 18.7 ps (estimate)
+port-register spread, SS / FF            30 ps of the mean     6.2 / 7.5 ps
+DRC, router markers                      none                  0, 0
+LVS                                      clean                 clean
+placed standard cells                    about 50,000          52,237, 640 spares, 10 macros
+outline                                  24,806 um2 at most    the same as 1.0 (frozen)
+ECO: cells moved / added                 0 / 1,280             0 / 640
+logic cell to a spare cluster            25 um at most         20.3 um
+power virus (the workload) power         (estimate)            62.7 mW, 32.1 mW of it macros
+hand-off views                           as planned            all built and read back
+=======================================  ====================  =============================
+
+Closed
+~~~~~~
+
+- Spare cells in 40 clusters, derived in the specification from the fixes that a metal-only
+  change would need and placed from the data flow, with every logic cell within 20.3 um of a
+  cluster (limit 25 um, ``make spare-distance``). ``make spare-distance-bad`` shows the check
+  failing on a layout without its busiest cluster, with a spare moved out of its cluster, with a
+  kind missing and on broken inputs. The 1.2 netlist is proven equal to the 1.1 RTL, passes gate
+  simulation and its own sign-off with the ``[frozen]`` table and goals, and every project check
+  runs on it as on 1.1. The integration notes give the spares' kinds, counts and places.
+- The difference between the project's IR run and sign-off's on VDD was traced (run R16). Both
+  use the same feed points and powers. Sign-off takes M7's resistance for M8 and M9, which the
+  kit leaves out, where the project takes the extraction rules' lower values, and sign-off joins
+  each macro's 55 supply stripes at one node, which moves the current to the stripes nearest the
+  core's grid. The second outweighs the first on VDD, and on VSS the two happen to cancel at the
+  worst nodes. The project's model is kept, since the macro's abstract shows separate stripes,
+  each reached through its own vias, and its figure is the higher one.
+- ``make ir-skew`` runs on the database of every release in ``make signoff``.
+- The ECO's make rules name no message code of a tool. The synthesis summary line is
+  ``SYNTH_SUMMARY`` in ``tools/tools.mk``.
+
+Open
+~~~~
+
+No check fails on this.
+
+- The spare flops' clocks are tied low, so no timing view or check times them. Sign-off's frozen
+  check of 1.2 counts each spare flop as an added register in the logic and the clock tree, so
+  ``spare_*`` is excepted there by name, and the equivalence proof stands in for the logic. The
+  1.2 configuration, like that of 1.1, lists no ``[[fault]]``.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed database of release 1.0. It adds the read-only register
+BUSY_CYCLES at 0x08, a 32-bit wrapping count of the ``core_clk`` cycles in which STATUS bit 0
+(sequencer busy) is 1, cleared by the core reset and by CONTROL bit 3 with the other three
+counters, and sets the revision in ID bits 7:0 to 0x02. Software tells the two netlists apart by
+that revision. The layout is that of 1.0 with 227 cells added, most of them beside the register
+block at the west edge (``doc/eco_register_block.png``).
+
+Changes
+~~~~~~~
+
+The 1.0 RTL, documents and layout scripts stay as they are, and ``make`` still rebuilds the 1.0
+database. The release 1.1 changes to the RTL, the interface and the specification, the reference
+model and the testbench are the patches in ``eco/``, which make applies to a copy of the project
+in ``build/release11/src`` (``make eco-source``). The 1.1 documents are read there.
+
+The added logic is synthesized alone and spliced into the 1.0 final database as gates, in stages
+that each read and write a database of their own (``eco/eco.mk``). The gates are placed in free
+sites beside the register block with every 1.0 cell locked, each new flop is clocked from the
+nearest leaf of the register block's clock tree, the 32 new flops are scan flops stitched four to
+a chain (870 flops a chain, 869 in the last), only the changed nets are routed, and the repair
+sizes and buffers without moving anything. ``signoff/dpc_cluster_eco.toml`` takes the same locked
+limits and a ``[frozen]`` table from the 1.0 final database (ports, placement, pins, pin order,
+outline). Its own goals are no cell moved, at most 500 added against an estimate of 250, and the
+1.0 outline. Sign-off counted 227 cells added, none moved, removed or resized, and 556 nets
+rerouted. The record of runs R12 to R14 gives the ECO, with the new flops' clock arrival, the
+worst paths before and after, and the picture of the placement round the register block.
+
+Release run
+~~~~~~~~~~~
+
+Release 1.1 is built from commit ``230a4c6``. ``SIGNOFF_FLAGS=--release make signoff`` from a
+fresh clone with an empty build folder rebuilt release 1.0 and then the ECO on its database, and
+ran both sign-offs with the release bars and every project check on each, in 82 minutes (run
+R15). Both configurations gave SIGNOFF PASS with nothing open (``dpc_cluster`` and
+``dpc_cluster_eco``, 30 checks passed each), all 27 project-check steps passed, and both final
+DEFs are byte for byte those of the earlier builds. The 1.0 configuration and its figures are
+those of the release.
+
+Figures
+~~~~~~~
+
+Figures come from run R15 unless the row names another.
+
+=======================================  ====================  ==============================
+target                                   limit                 release 1.1 (R15)
+=======================================  ====================  ==============================
+setup, function, SS / TT / FF            0 ps or more          +11.8 / +118.5 / +173.1 ps
+hold, function, SS / TT / FF             0 ps or more          +24.2 / +16.6 / +9.4 ps
+setup and hold, shift, SS / FF           0 ps or more          +3,563 / +9.4 ps
+throughput per lane                      8.0 products a cycle  8.0 (32 with four lanes)
+SLVT cells                               35% at most           11.5%
+static IR drop per rail, power virus     2.4% at most          1.47% (10.3 mV)
+  at 1.25 times the power virus          3% at most            1.97% VDD, 1.84% VSS
+  the same, bounded from the macro pins  3% at most            1.90-2.44%, 1.73-2.12%
+  at clock buffers and gates, 1.25x      2% at most            1.38% VDD, 1.21% VSS
+core clock skew, SS / FF                 80 ps at most         23.1 / 18.4 ps
+  with the 1.25x drop at clock cells     80 ps at most         26.2 / 18.7 ps (R20, estimate)
+port-register spread, SS / FF            30 ps of the mean     6.2 / 7.5 ps
+DRC, router markers                      none                  0, 0
+LVS                                      clean                 clean
+placed standard cells                    about 50,000          52,237 and 10 macros
+outline                                  24,806 um2 at most    the same as 1.0 (frozen)
+ECO: cells moved / added                 0 / 500               0 / 227
+power virus (the workload) power         (estimate)            62.7 mW, 32.1 mW of it macros
+hand-off views                           as planned            all built and read back
+=======================================  ====================  ==============================
+
+Closed
+~~~~~~
+
+- BUSY_CYCLES and revision 2, specified, modelled and checked by the bench against the model in
+  the busy, idle and back-pressure runs, across a clear in mid-count, after the core reset and in
+  the ID read, on the RTL and both netlists of the ECO. The 32-bit wrap, which no simulation
+  reaches, is proven on the RTL (``make proof-busy-wrap``, which refuses a saturating copy), and
+  the ECO netlist is proven equal to the patched RTL (``make eco-equiv`` and sign-off's equiv and
+  rtl checks).
+- The ECO passes its own sign-off with its ``[frozen]`` table and goals, and every project check
+  runs on it as on 1.0 (scan shift through all eight chains, skew and port spread, clock-cell
+  drop, SLVT, the 1.25x IR run and its macro bound, the views and their checks, the white-box
+  checkers and the four-state reset run on the patched RTL).
+- The workload run is named as the power virus in the specification, and the 1.25x IR run holds
+  each macro to at least its figure. The record of run R11 gives each macro's power in the window.
+- The drop at the macros is bounded from their supply stripes, vias and straps (``make
+  ir-macro-bound``). The solver was found to spread each macro's current along its stripes, not to
+  join it at one node, and the tables give the solver's figure with the bound beside it.
+
+Open
+~~~~
+
+No check fails on these.
+
+- The counter's bits 18 to 31 never toggle in simulation, so a stuck-at fault there would survive
+  the bench. The wrap proof covers the RTL and the equivalence proof the gates. The wrap proof
+  starts ``dpc_regs`` alone from a preset count, not the whole block from reset.
+- Six of the eight scan links that take the new flops run from the lanes to the register block at
+  the west edge and back, up to 150 um each way, buffered at both ends. The ECO's configuration
+  lists no ``[[fault]]``, because the planted faults concern the lanes and the BIST, which the ECO
+  leaves as they are, and are judged in the 1.0 configuration.
+
+Release 1.0
+-----------
+
+Release 1.0 is the block of the chip's 1.1 GHz part (``core_clk`` 909 ps). Its routed layout has
+the ten SRAM macros in mirrored pairs along the north edge and the keep-out of the thermal monitor
+a third of the width in from the west edge (``doc/layout.png``).
+
+Release run
+~~~~~~~~~~~
+
+Release 1.0 is built from commit ``5722bb9``. ``make signoff`` from a fresh clone with an empty
+build folder rebuilt every stage from the RTL to the GDS and the hand-off views, ran the sign-off
+command with ``--release`` and then every project check, in 33 minutes (run R10). The sign-off
+command gave SIGNOFF PASS with nothing open, and every project check passed. The RTL and the
+outline (186.354 x 133.110 um, 24,806 um2, now among the specification's limits) are those of the
+RTL freeze at commit ``7d3fc10``. The layout scripts changed since only in making the core M5
+pitch a setting, whose default gives the same grid, so the layout is the one of run R07. Later
+commits leave the 1.0 RTL and layout scripts as they are, and run R15 rebuilt the same 1.0 layout
+byte for byte and signed it off again.
+
+RTL freeze is declared at commit ``7d3fc10``. Later RTL changes need a reason from a report, a
+review or a failing test, and go in as an ECO, as release 1.1 did.
+
+Figures
+~~~~~~~
+
+Figures come from run R10 unless the row names another. The skew with the 1.25x drop comes from
+run R20.
+
+=======================================  ====================  =================================
+target                                   limit                 release 1.0 (R10)
+=======================================  ====================  =================================
+setup, function, SS / TT / FF            0 ps or more          +11.3 / +118.6 / +174.5 ps
+hold, function, SS / TT / FF             0 ps or more          +23.4 / +16.6 / +9.4 ps
+setup and hold, shift, SS / FF           0 ps or more          +3,581 / +9.4 ps
+throughput per lane                      8.0 products a cycle  8.0 (32 with four lanes)
+SLVT cells                               35% at most           11.5%
+static IR drop per rail, power virus     2.4% at most          1.47% (10.3 mV)
+  at 1.25 times the power virus          3% at most            1.97% VDD, 1.84% VSS (R11)
+  the same, bounded from the macro pins  3% at most            1.90-2.43%, 1.73-2.11% (R11)
+  at clock buffers and gates, 1.25x      2% at most            1.38% VDD, 1.21% VSS (R11)
+core clock skew, SS / FF                 80 ps at most         23.1 / 18.4 ps
+  with the 1.25x drop at clock cells     80 ps at most         26.2 / 18.7 ps (R20, estimate)
+port-register spread, SS / FF            30 ps of the mean     6.3 / 7.5 ps
+DRC, router markers                      none                  0, 0
+LVS                                      clean                 clean
+placed standard cells                    about 50,000          52,010 and 10 macros
+outline                                  24,806 um2 at most    186.354 x 133.110 um (24,806 um2)
+power virus (the workload) power         (estimate)            62.6 mW, 32.1 mW of it macros
+hand-off views                           as planned            all built and read back
+=======================================  ====================  =================================
+
+Power virus and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. image:: ir_small.png
+   :width: 500
+   :alt: static IR drop of VDD and VSS at 1.25 times the power virus
+
+The power virus of the requirements is the bench's workload run (``test=workload``), with all four
+lanes on random data, the banks accessed each cycle and both streams moving. The small map gives
+the static IR drop of both rails at 1.25 times its power (``make ir-virus``, drawn by ``make
+ir-maps``). The full maps, with a scale in mV and percent of the supply and the macro and keep-out
+outlines, are ``doc/ir_vdd.png`` and ``doc/ir_vss.png``. The drop is lowest over the bumps and
+highest at the macros along the north edge.
+
+Run R11 holds each macro to at least its figure of the specification (3.0 mW for a 256 x 64, 1.5
+mW for a 256 x 32) before the factor of 1.25. Every macro already stands above its figure once the
+limits file's addition is counted, so the figures are those of R10. The table gives the solver's
+figure, which is the worst node of the macro's own M4 supply stripes with its current spread
+evenly over them. Beside it stands the bound of ``make ir-macro-bound``, which takes the same
+current through the pins, vias and straps of every macro, from none of it running along the
+stripes to each stripe's whole share drawn at its far end (1.90 to 2.43% on VDD, 1.73 to 2.11% on
+VSS).
+
+The record of run R09 gives the hot spots that were cleared (the lanes round the keep-out and the
+lane clock gates, by halving the core M5 pitch), with the drop and the timing before and after,
+the five worst places of each rail and the estimate of the skew that the drop adds. The
+integration notes give the hand-off views, how each was made and checked, and the block's share
+of the IR budget.
+
+Closed
+~~~~~~
+
+These were closed between the first full sign-off (run R04) and the release.
+
+- The frozen outline is in the specification's limits and held by sign-off's goals check.
+- Static IR at 1.25 times the power virus is run on the final database, not scaled, and ``make
+  signoff`` fails above 3% per rail or 2% at a clock cell.
+- The SRAM models take a stuck cell that the bench selects, and ``test=bist`` checks that BIST
+  names the failing bank and passes again once the cell is clear, on the RTL and both netlists.
+  The BIST compare mutant is now caught.
+- White-box checkers fail a lane beat that no DOT issued, an accumulate loop other than one cycle,
+  and an operand path other than three stages. Three ``[[fault]]`` entries show the bench failing
+  each planted bug.
+- ``make views`` writes every hand-off view, and ``make check-views`` reads the SDC, Liberty and
+  LEF back against the flat block.
+
+Open
+~~~~
+
+These hold for every later release too, and no check fails on them.
+
+- The lane valid mutant (a lane's product valid reset to 1) still survives sign-off's mutant draw
+  (29 of 30 caught, control 20 of 20). No port shows it, and the draw runs on a flattened copy of
+  the RTL with no lane for a checker to bind to. The white-box checker catches the same change
+  (fault ``lane_valid_reset``), but only in the project's own runs.
+- Sign-off refuses a bench that reaches inside the design, so the white-box checkers run in
+  ``make sim-checkers`` (in ``make ci`` and ``make signoff``) and not in sign-off's bench or at
+  gate level. The operand check requires exactly the three stages of the specification, since one
+  more stage stays within the four-cycle limit.
+- The design description allows twelve bench runs, so the stuck-cell BIST case runs at the end of
+  ``test=bist``. It faults one element bank and one scale bank.
+- The kit ships no layout of the two SRAM macros, so they are empty cells in the GDS, and DRC and
+  LVS see them as black boxes.
+- Placed timing before the clock tree is -60 ps (6.6% of the period), a little outside the 5% that
+  the trial placement aimed at. The repair after the tree closes it.
+- The power virus is the workload run, and its power comes from sign-off's window of that run. In
+  that window the scale banks draw 0.88 and 0.90 mW, and element banks 5 to 7 are accessed in
+  about nine cycles of ten, so the limits file's additions and the macros' figures, not the
+  activity, hold these banks up. No dynamic drop was run. The VDD figure at 1.25 times (1.97%)
+  lies above sign-off's scaled one (1.64%), and at the workload's own power the same run reads
+  1.57% against sign-off's 1.31% (run R16, whose cause is given under release 1.2). Sign-off's M8
+  and M9 values are its own and can't be set by the project, so its figure and the project's stay
+  apart. The bound at the macros rests on their abstract views, which have no grid inside, and on
+  an even share of the current between stripes. Neither solver's spread is known to be the
+  macro's own.
+- The hand-off SDC is written for each mode and corner, since the port delays follow the clock
+  arrival, and its output delays are up to 42 ps tighter than the flow's own constraints. The chip
+  must bound the wires to the two reset pins itself.
+- No view covers the capture cycle or ``scan_en`` switching, since case analysis holds both test
+  pins in both modes. The Liberty check compares each port's setup, hold and output slack and the
+  arrivals through the block, not each point of the models' tables.
