@@ -1,6 +1,5 @@
-# targets of the specification
-set target {
-    utilization 0.54
+# targets of the specification, by level
+set common_target {
     aspect_ratio 1.4
     keepout_side 0.12
     keepout_center_x 0.3333
@@ -15,24 +14,40 @@ set target {
     element_channel 7.0
     scale_channel 3.5
 }
+# the dense tile starts at its own utilization, with the scale pair at the east
+# edge under the band
+set level_targets [dict create \
+    dpc_cluster {utilization 0.54 east_pair {}} \
+    dpc_cluster_dense {utilization 0.61 east_pair {scale 0 scale 1}}]
 set ratio_tolerance 0.005
 set channel_tolerance 0.01
 
 set settings_file [file join [file dirname [info script]] .. flow settings.tcl]
 set floorplan_def ""
 set placed_def ""
+set level dpc_cluster
 for {set i 0} {$i < $argc} {incr i} {
     switch -- [lindex $argv $i] {
         -settings { set settings_file [lindex $argv [incr i]] }
+        -level { set level [lindex $argv [incr i]] }
         -floorplan { set floorplan_def [lindex $argv [incr i]] }
         default { set placed_def [lindex $argv $i] }
     }
 }
 if {$placed_def eq ""} {
-    puts stderr "usage: check_floorplan.tcl \[-settings FILE\] \[-floorplan FLOORPLAN.def\] PLACED.def"
+    puts stderr "usage: check_floorplan.tcl \[-level LEVEL\] \[-settings FILE\] \[-floorplan FLOORPLAN.def\] PLACED.def"
     exit 2
 }
+if {![dict exists $level_targets $level]} {
+    puts "FAIL no targets for level $level"
+    exit 1
+}
+set target [dict merge $common_target [dict get $level_targets $level]]
 source $settings_file
+if {![info exists east_pair]} {
+    set east_pair {}
+}
+puts "level $level"
 
 set faults {}
 proc fault {text} {
@@ -54,7 +69,7 @@ foreach name {keepout_center_x keepout_center_y} {
         fault "setting $name is [set $name], the target is [dict get $target $name]"
     }
 }
-foreach name {keepout_layers supply_only_layers west_pins north_pins south_pins} {
+foreach name {keepout_layers supply_only_layers west_pins north_pins south_pins east_pair} {
     if {[lsort [set $name]] ne [lsort [dict get $target $name]]} {
         fault "setting $name is {[set $name]}, the target is {[dict get $target $name]}"
     }
@@ -318,62 +333,100 @@ if {$high == 0} {
     pass "signals on [join $signal_layers -], supply alone on {$supply_only_layers}"
 }
 
-# macro row: mirrored pairs along the north edge, pins facing a channel of their kind
+# macro row: mirrored pairs along the north edge, pins facing a channel of their
+# kind; on the dense tile the scale pair stands at the east edge under the row
 set macros [lsort -integer -index 2 [lmap component [dict get $def components] {
     if {[lindex $component 1] ni [list $element_macro $scale_macro]} continue
     set component
 }]]
+set north_macros {}
+set east_macros {}
+foreach component $macros {
+    if {[lindex [component_box $component $units] 3] >= ($die_y2 - 2 * $core_margin) * $units} {
+        lappend north_macros $component
+    } else {
+        lappend east_macros $component
+    }
+}
 set row_faults 0
-if {[llength $macros] != 2 * [llength $macro_pairs]} {
-    fault "[llength $macros] macros, the row holds [expr {2 * [llength $macro_pairs]}]"
+set channels {}
+
+# one mirrored pair: banks, orientations and channel; returns the channel box
+proc check_pair {pair west east} {
+    upvar #0 units units element_macro element_macro scale_macro scale_macro bank_index_pattern bank_index_pattern \
+        target target row_faults row_faults
+    lassign $pair west_kind west_index east_kind east_index
+    foreach {component kind index orient} [list $west $west_kind $west_index FN $east $east_kind $east_index N] {
+        set master [expr {$kind eq "element" ? $element_macro : $scale_macro}]
+        regexp $bank_index_pattern [lindex $component 0] -> number
+        if {$kind eq "scale" && [scan $number %d] >= 8} {
+            set number [expr {$number - 8}]
+        }
+        if {[lindex $component 1] ne $master || [scan $number %d] != $index} {
+            fault "macro [lindex $component 0] stands where $kind bank $index belongs"
+            incr row_faults
+        }
+        if {[lindex $component 4] ne $orient} {
+            fault "macro [lindex $component 0] is turned to [lindex $component 4], its place wants $orient"
+            incr row_faults
+        }
+    }
+    set west_box [component_box $west $units]
+    set east_box [component_box $east $units]
+    set channel [expr {([lindex $east_box 0] - [lindex $west_box 2]) / double($units)}]
+    set wanted [dict get $target ${west_kind}_channel]
+    if {abs($channel - $wanted) > $::channel_tolerance} {
+        fault [format "channel between %s and %s is %.3f um, the target is %.1f um" \
+            [lindex $west 0] [lindex $east 0] $channel $wanted]
+        incr row_faults
+    }
+    list [lindex $west_box 2] [lindex $west_box 1] [lindex $east_box 0] [lindex $east_box 3]
+}
+
+if {[llength $north_macros] != 2 * [llength $macro_pairs]} {
+    fault "[llength $north_macros] macros at the north edge, the row holds [expr {2 * [llength $macro_pairs]}]"
     incr row_faults
 } else {
-    set channels {}
-    foreach pair $macro_pairs {west east} $macros {
-        lassign $pair west_kind west_index east_kind east_index
-        foreach {component kind index orient} [list $west $west_kind $west_index FN $east $east_kind $east_index N] {
-            set master [expr {$kind eq "element" ? $element_macro : $scale_macro}]
-            regexp $bank_index_pattern [lindex $component 0] -> number
-            if {$kind eq "scale" && [scan $number %d] >= 8} {
-                set number [expr {$number - 8}]
-            }
-            if {[lindex $component 1] ne $master || [scan $number %d] != $index} {
-                fault "macro [lindex $component 0] stands where $kind bank $index belongs"
-                incr row_faults
-            }
-            if {[lindex $component 4] ne $orient} {
-                fault "macro [lindex $component 0] is turned to [lindex $component 4], its place wants $orient"
-                incr row_faults
-            }
-        }
-        set west_box [component_box $west $units]
-        set east_box [component_box $east $units]
-        set channel [expr {([lindex $east_box 0] - [lindex $west_box 2]) / double($units)}]
-        set wanted [dict get $target ${west_kind}_channel]
-        if {abs($channel - $wanted) > $channel_tolerance} {
-            fault [format "channel between %s and %s is %.3f um, the target is %.1f um" \
-                [lindex $west 0] [lindex $east 0] $channel $wanted]
-            incr row_faults
-        }
-        if {[lindex $west_box 3] > $die_y2 * $units || [lindex $west_box 3] < ($die_y2 - 2 * $core_margin) * $units} {
-            fault "macro [lindex $west 0] does not stand at the north edge"
-            incr row_faults
-        }
-        lappend channels [list [lindex $west_box 2] [lindex $west_box 1] [lindex $east_box 0] [lindex $east_box 3]]
+    foreach pair $macro_pairs {west east} $north_macros {
+        lappend channels [check_pair $pair $west $east]
     }
-    foreach row [dict get $def rows] {
-        lassign $row x1 y x2
-        set box [list $x1 $y $x2 [expr {$y + round($row_height * $units)}]]
-        foreach channel $channels {
-            if {[overlaps $box $channel]} {
-                fault "a row at y [expr {$y / double($units)}] runs into a macro channel"
-                incr row_faults
-            }
+}
+set row_bottom [::tcl::mathfunc::min {*}[lmap component $north_macros { lindex [component_box $component $units] 1 }] \
+    [expr {$die_y2 * $units}]]
+set east_target [dict get $target east_pair]
+if {[llength $east_macros] != ($east_target eq "" ? 0 : 2)} {
+    fault "[llength $east_macros] macros stand off the north edge, the floorplan puts [expr {$east_target eq "" ? 0 : 2}] there"
+    incr row_faults
+} elseif {$east_target ne ""} {
+    lassign $east_macros west east
+    set channel [check_pair $east_target $west $east]
+    lappend channels $channel
+    set east_box [component_box $east $units]
+    if {[lindex $east_box 2] > $die_x2 * $units || [lindex $east_box 2] < ($die_x2 - 2 * $core_margin) * $units} {
+        fault "the scale pair does not stand at the east edge"
+        incr row_faults
+    }
+    if {[lindex $channel 3] >= $row_bottom} {
+        fault "the scale pair does not stand under the macro row"
+        incr row_faults
+    }
+}
+foreach row [dict get $def rows] {
+    lassign $row x1 y x2
+    set box [list $x1 $y $x2 [expr {$y + round($row_height * $units)}]]
+    foreach channel $channels {
+        if {[overlaps $box $channel]} {
+            fault "a row at y [expr {$y / double($units)}] runs into a macro channel"
+            incr row_faults
         }
     }
 }
 if {$row_faults == 0} {
-    pass "macro row of [llength $macro_pairs] mirrored pairs, channels as planned and free of rows"
+    set text "macro row of [llength $macro_pairs] mirrored pairs"
+    if {$east_target ne ""} {
+        append text ", the scale pair at the east edge under it"
+    }
+    pass "$text, channels as planned and free of rows"
 }
 
 # scan chains, traced from each scan_in pin through SI or a lockup latch's D to its scan_out pin
