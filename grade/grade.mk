@@ -86,7 +86,7 @@ G20_MOVED_PIN := RECT  0 64.920 0.084 64.944
 
 g20-pins: g20-views r13-views
 	@mkdir -p $(G20_BUILD)
-	$(G20_LEF_CHECK) $(R13_BUILD)/views/dpc_cluster.lef $(G20_SRC)/build/views/dpc_cluster.lef | tee $(G20_BUILD)/pins.log
+	@$(G20_LEF_CHECK) $(R13_BUILD)/views/dpc_cluster.lef $(G20_SRC)/build/views/dpc_cluster.lef > $(G20_BUILD)/pins.log; status=$$?; cat $(G20_BUILD)/pins.log; exit $$status
 
 g20-pins-bad: r13-views
 	@mkdir -p $(G20_BUILD)

@@ -84,10 +84,46 @@ def read_macro(path, name):
     return size, pins
 
 
+def edge_place(shapes, size):
+    """The edge of the footprint that a pin's first shape touches, and its place along it."""
+    layer, box = shapes[0]
+    x1, y1, x2, y2 = (float(value) for value in box)
+    width, height = (float(value) for value in size)
+    if x1 <= 0:
+        return "west", (y1 + y2) / 2
+    if x2 >= width:
+        return "east", (y1 + y2) / 2
+    if y1 <= 0:
+        return "south", (x1 + x2) / 2
+    if y2 >= height:
+        return "north", (x1 + x2) / 2
+    return None, None
+
+
+def shape_sizes(shapes):
+    return sorted((layer, f"{float(box[2]) - float(box[0]):.4f}", f"{float(box[3]) - float(box[1]):.4f}")
+                  for layer, box in shapes)
+
+
+def edge_orders(pins, size, supplies, failures, label):
+    orders = {}
+    for name, entry in pins.items():
+        if name in supplies:
+            continue
+        edge, place = edge_place(entry["shapes"], size) if entry["shapes"] else (None, None)
+        if edge is None:
+            failures.append(f"pin {name} of the {label} touches no edge of its footprint")
+            continue
+        orders.setdefault(edge, []).append((place, name))
+    return {edge: [name for place, name in sorted(entries)] for edge, entries in orders.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--macro", required=True)
     parser.add_argument("--supplies", default="VDD,VSS", help="pins left out of the comparison, drawn by the grid")
+    parser.add_argument("--size", help="the candidate's footprint, WIDTH,HEIGHT in um; with it the pins are "
+                        "compared by edge, order, layer and shape size in place of their rectangles")
     parser.add_argument("reference")
     parser.add_argument("candidate")
     args = parser.parse_args()
@@ -95,7 +131,16 @@ def main():
     ref_size, ref_pins = read_macro(args.reference, args.macro)
     new_size, new_pins = read_macro(args.candidate, args.macro)
     failures = []
-    if ref_size != new_size:
+    if args.size:
+        wanted = tuple(f"{float(value):.3f}" for value in args.size.split(","))
+        if tuple(f"{float(value):.3f}" for value in new_size) != wanted:
+            failures.append(f"size {new_size[0]} x {new_size[1]} against {wanted[0]} x {wanted[1]}")
+        ref_orders = edge_orders(ref_pins, ref_size, supplies, failures, "reference")
+        new_orders = edge_orders(new_pins, new_size, supplies, failures, "candidate")
+        for edge in sorted(set(ref_orders) | set(new_orders)):
+            if ref_orders.get(edge, []) != new_orders.get(edge, []):
+                failures.append(f"the {edge} edge holds its pins in another order than the reference")
+    elif ref_size != new_size:
         failures.append(f"size {new_size[0]} x {new_size[1]} against {ref_size[0]} x {ref_size[1]}")
     for name in sorted(set(ref_pins) - set(new_pins) - supplies):
         failures.append(f"pin {name} is missing")
@@ -108,13 +153,20 @@ def main():
         for key in ("direction", "use"):
             if ref[key] != new[key]:
                 failures.append(f"pin {name}: {key} {new[key]} against {ref[key]}")
-        if ref["shapes"] != new["shapes"]:
+        if args.size:
+            if shape_sizes(ref["shapes"]) != shape_sizes(new["shapes"]):
+                failures.append(f"pin {name}: shapes of other layers or sizes, {new['shapes']} against {ref['shapes']}")
+        elif ref["shapes"] != new["shapes"]:
             failures.append(f"pin {name}: shapes {new['shapes']} against {ref['shapes']}")
     if failures:
         for line in failures:
             print(f"FAIL {line}")
         sys.exit(1)
-    print(f"PASS size {new_size[0]} x {new_size[1]}, {compared} signal pins equal in direction, use, layer and shape")
+    if args.size:
+        print(f"PASS size {new_size[0]} x {new_size[1]}, {compared} signal pins equal in direction, use, layer and "
+              f"shape size, each edge in the reference's order")
+    else:
+        print(f"PASS size {new_size[0]} x {new_size[1]}, {compared} signal pins equal in direction, use, layer and shape")
 
 
 if __name__ == "__main__":
