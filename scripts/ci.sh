@@ -67,6 +67,20 @@ step g20_equivalence make -C "$g20" equiv BUILD=build EQUIV_NETLIST="$PWD/$g20/b
 step g20_early signoff run signoff/dpc_cluster_1g2.toml --early "$g20/build/place/dpc_cluster.def" \
     --out "$build/signoff/ci_g20_early"
 
+# release 3.0: the dense tile's copy, its bench with the planted faults, its flow through
+# placement with the pins in the order of the 1.0 floorplan (which 1.1 to 1.3 keep), the
+# floorplan check against its own utilization, the equivalence of that netlist and the early
+# sign-off
+d30="$build/release30/src"
+step d30_source make d30-source
+step d30_function signoff run signoff/dpc_cluster_dense.toml --only lock,design,bench,faults \
+    --out "$build/signoff/ci_d30_function"
+step d30_placement make -C "$d30" place check-floorplan BUILD=build PIN_DEF="$PWD/$build/floorplan/dpc_cluster.def"
+step d30_equivalence make -C "$d30" equiv BUILD=build EQUIV_NETLIST="$PWD/$d30/build/place/dpc_cluster.v" \
+    EQUIV_DIR=build/place/equiv
+step d30_early signoff run signoff/dpc_cluster_dense.toml --early "$d30/build/place/dpc_cluster.def" \
+    --out "$build/signoff/ci_d30_early"
+
 echo
 [ -n "$failures" ] && echo "ci: failed:$failures"
 echo "$passed passed, $failed failed"

@@ -46,6 +46,7 @@ step scan_shift make scan-shift SCAN_NETLIST="$build/final/dpc_cluster.v"
 step checkers make sim-checkers
 step xcheck make xcheck
 step checks_refuse_bad make checks-bad
+step floorplan make check-floorplan
 step views_refuse_bad make check-views-bad
 step ir_virus_refuses_bad make ir-virus-bad IR_SIGNOFF="$out"
 
@@ -145,6 +146,35 @@ step g20_scan_shift "${g20_in_copy[@]}" scan-shift SCAN_NETLIST=build/final/dpc_
 step g20_checkers "${g20_in_copy[@]}" sim-checkers
 step g20_xcheck "${g20_in_copy[@]}" xcheck
 step g20_proof "${g20_in_copy[@]}" proof-busy-wrap
+step g20_floorplan "${g20_in_copy[@]}" check-floorplan
+
+# release 3.0: the dense tile, laid out from the 1.3 RTL in its own outline by the copy's flow,
+# its own sign-off and the same checks, run by the copy's make on its own build folder; the
+# floorplan check holds it to its own utilization and refuses the 1.0 layout at that figure
+d30="$build/release30/src"
+d30_out="$build/signoff/dpc_cluster_dense"
+d30_in_copy=(make -C "$d30" BUILD=build THREADS="$threads" PIN_DEF="$PWD/$build/release13/final/dpc_cluster.def")
+step d30_layout make d30-source d30-layout d30-views
+step d30_command signoff run signoff/dpc_cluster_dense.toml -j "$threads" --out "$d30_out" ${SIGNOFF_FLAGS:-}
+step d30_floorplan "${d30_in_copy[@]}" check-floorplan
+step d30_floorplan_refuses_1_0 make d30-floorplan-bad
+step d30_pins make d30-pins
+step d30_pins_refuse_bad make d30-pins-bad
+step d30_equiv make d30-equiv
+step d30_spare_distance "${d30_in_copy[@]}" check-spares
+step d30_spare_distance_refuses_bad "${d30_in_copy[@]}" check-spares-bad
+step d30_ir_virus "${d30_in_copy[@]}" ir-virus IR_SIGNOFF="$PWD/$d30_out"
+step d30_ir_macro_bound "${d30_in_copy[@]}" ir-macro-bound
+step d30_ir_skew "${d30_in_copy[@]}" ir-skew
+step d30_views make d30-check-views
+step d30_skew "${d30_in_copy[@]}" check-skew SKEW_DB=build/final/dpc_cluster.odb SKEW_SPEF=build/final/dpc_cluster.spef
+step d30_clock_drop "${d30_in_copy[@]}" check-clock-drop IR_DEF=build/final/dpc_cluster.def \
+    IR_VOLTAGES="$PWD/$d30_out/ir/VDD.voltage.csv $PWD/$d30_out/ir/VSS.voltage.csv"
+step d30_slvt "${d30_in_copy[@]}" check-slvt SLVT_DESIGN=build/final/dpc_cluster.v
+step d30_scan_shift "${d30_in_copy[@]}" scan-shift SCAN_NETLIST=build/final/dpc_cluster.v SCAN_SPARE_PREFIX=spare_
+step d30_checkers "${d30_in_copy[@]}" sim-checkers
+step d30_xcheck "${d30_in_copy[@]}" xcheck
+step d30_proof "${d30_in_copy[@]}" proof-busy-wrap
 
 echo
 [ -n "$failures" ] && echo "signoff: failed:$failures"
