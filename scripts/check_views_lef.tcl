@@ -42,7 +42,12 @@ foreach line $warnings {
     fault "reading $lef: $line"
 }
 
-# outline
+# outline; a release in another tile gives its outline in CHECK_OUTLINE
+if {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) ne ""} {
+    lassign $::env(CHECK_OUTLINE) outline_width outline_height
+    dict set target width $outline_width
+    dict set target height $outline_height
+}
 set width [expr {[$master getWidth] / $dbu}]
 set height [expr {[$master getHeight] / $dbu}]
 if {[$master getType] ne "BLOCK"} {

@@ -9,6 +9,8 @@ FINAL_NETLIST ?= $(BUILD)/final/dpc_cluster.v
 FINAL_SPEF ?= $(BUILD)/final/dpc_cluster.spef
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
+# width and height of a tile other than the specification's, for the abstract's check
+VIEW_OUTLINE ?=
 
 # $(call views_tcl,SCRIPT,SETTINGS,LOG): a check script in the router, its log kept
 views_tcl = env $(2) THREADS=$(THREADS) $(PNR_RUN) scripts/$(1) > $(3) 2>&1
@@ -101,7 +103,7 @@ check-views-lib-bad: $(VIEW_FILES)
 # the abstract's outline, pin edges and layers and the keep-out
 check-views-lef: $(VIEW_DIR)/dpc_cluster.lef $(VIEW_DIR)/dpc_cluster.v
 	@mkdir -p $(VIEW_CHECK_DIR)
-	@$(call views_tcl,check_views_lef.tcl,CHECK_LEF=$(VIEW_DIR)/dpc_cluster.lef CHECK_NETLIST=$(VIEW_DIR)/dpc_cluster.v,$(VIEW_CHECK_DIR)/lef.log); \
+	@$(call views_tcl,check_views_lef.tcl,CHECK_LEF=$(VIEW_DIR)/dpc_cluster.lef CHECK_NETLIST=$(VIEW_DIR)/dpc_cluster.v CHECK_OUTLINE="$(VIEW_OUTLINE)",$(VIEW_CHECK_DIR)/lef.log); \
 	    status=$$?; grep -E "^(ok|FAIL|check_views_lef)" $(VIEW_CHECK_DIR)/lef.log || tail -n 20 $(VIEW_CHECK_DIR)/lef.log; \
 	    [ $$status -eq 0 ]
 
@@ -111,7 +113,7 @@ check-views-lef-bad: $(VIEW_DIR)/dpc_cluster.lef $(VIEW_DIR)/dpc_cluster.v
 	python3 scripts/check_views_bad.py lef $(VIEW_DIR)/dpc_cluster.lef $(VIEW_SCRATCH)/bad/dpc_cluster.lef \
 	    --pin cmd_valid --edge south --layer M4
 	@if $(call views_tcl,check_views_lef.tcl,CHECK_LEF=$(VIEW_SCRATCH)/bad/dpc_cluster.lef \
-	    CHECK_NETLIST=$(VIEW_DIR)/dpc_cluster.v,$(VIEW_SCRATCH)/bad/lef.log); then \
+	    CHECK_NETLIST=$(VIEW_DIR)/dpc_cluster.v CHECK_OUTLINE="$(VIEW_OUTLINE)",$(VIEW_SCRATCH)/bad/lef.log); then \
 	    cat $(VIEW_SCRATCH)/bad/lef.log; echo "check_views_lef passed a moved pin and an open keep-out"; exit 1; fi
 	@grep -q "^FAIL pin cmd_valid .* is on the south edge" $(VIEW_SCRATCH)/bad/lef.log && \
 	    grep -q "^FAIL keep-out .* obstructed on M4" $(VIEW_SCRATCH)/bad/lef.log || \
