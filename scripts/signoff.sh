@@ -28,19 +28,43 @@ step() {
   grep -E "^(SIGNOFF|latency|ir_virus|ir_skew|check_views|skew|port|clock_drop|slvt|scan|xcheck|eco|final|equiv|PASS|FAIL|bound|VDD|VSS|SS|FF|spare|spares|place|route|masks|r13|apply|prune|join|splice|g20|classes)" "$log" | sed 's/^/    /'
 }
 
+# the sign-off command of a release runs in the background, two at most at a time, while
+# the next release is built; the checks that read its results follow signoff_wait
+declare -A signoff_pids
+signoff_start() {
+  local name=$1 config=$2 out=$3
+  while [ "$(jobs -rp | wc -l)" -ge 2 ]; do
+    sleep 10
+  done
+  rm -f "$build/signoff/$name.status"
+  ( signoff run "$config" -j "$threads" --out "$out" ${SIGNOFF_FLAGS:-} > "$build/signoff/$name.log" 2>&1
+    echo $? > "$build/signoff/$name.status" ) &
+  signoff_pids[$name]=$!
+  echo "signoff: $name started"
+}
+
+signoff_wait() {
+  local name=$1
+  wait "${signoff_pids[$name]}"
+  if [ "$(cat "$build/signoff/$name.status" 2>/dev/null)" = 0 ]; then
+    passed=$((passed + 1))
+    echo "signoff: $name passed"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "signoff: $name FAILED, see $build/signoff/$name.log"
+  fi
+  grep -E "^SIGNOFF" "$build/signoff/$name.log" | sed 's/^/    /'
+}
+
 # a failed stage leaves nothing to judge, so the run stops there
 make final gds views || exit 1
 
 # the sign-off command in its own folder, then the checks that it does not make
 # SIGNOFF_FLAGS may add --record or --release
-step command signoff run signoff/dpc_cluster.toml -j "$threads" --out "$out" ${SIGNOFF_FLAGS:-}
-step ir_virus make ir-virus IR_SIGNOFF="$out"
-step ir_macro_bound make ir-macro-bound
-step ir_skew make ir-skew
+signoff_start command signoff/dpc_cluster.toml "$out"
 step views make check-views
 step skew make check-skew SKEW_DB="$build/final/dpc_cluster.odb" SKEW_SPEF="$build/final/dpc_cluster.spef"
-step clock_drop make check-clock-drop IR_DEF="$build/final/dpc_cluster.def" \
-    IR_VOLTAGES="$out/ir/VDD.voltage.csv $out/ir/VSS.voltage.csv"
 step slvt make check-slvt SLVT_DESIGN="$build/final/dpc_cluster.v"
 step scan_shift make scan-shift SCAN_NETLIST="$build/final/dpc_cluster.v"
 step checkers make sim-checkers
@@ -48,21 +72,15 @@ step xcheck make xcheck
 step checks_refuse_bad make checks-bad
 step floorplan make check-floorplan
 step views_refuse_bad make check-views-bad
-step ir_virus_refuses_bad make ir-virus-bad IR_SIGNOFF="$out"
 
 # release 1.1: the ECO on the 1.0 database, its own sign-off and the same checks
 eco="$build/release11"
 eco_out="$build/signoff/dpc_cluster_eco"
 step eco_layout make eco-source eco-synth eco-layout eco-views
-step eco_command signoff run signoff/dpc_cluster_eco.toml -j "$threads" --out "$eco_out" ${SIGNOFF_FLAGS:-}
+signoff_start eco_command signoff/dpc_cluster_eco.toml "$eco_out"
 step eco_equiv make eco-equiv
-step eco_ir_virus make ir-virus IR_LAYOUT="$eco/final/dpc_cluster" IR_SIGNOFF="$eco_out" IR_VIRUS_DIR="$eco/ir_virus"
-step eco_ir_macro_bound make ir-macro-bound IR_LAYOUT="$eco/final/dpc_cluster" IR_VIRUS_DIR="$eco/ir_virus"
-step eco_ir_skew make ir-skew IR_LAYOUT="$eco/final/dpc_cluster" IR_VIRUS_DIR="$eco/ir_virus" IR_SKEW_DIR="$eco/ir_skew"
 step eco_views make eco-check-views
 step eco_skew make check-skew SKEW_DB="$eco/final/dpc_cluster.odb" SKEW_SPEF="$eco/final/dpc_cluster.spef" CHECKS_DIR="$eco/checks"
-step eco_clock_drop make check-clock-drop IR_DEF="$eco/final/dpc_cluster.def" \
-    IR_VOLTAGES="$eco_out/ir/VDD.voltage.csv $eco_out/ir/VSS.voltage.csv"
 step eco_slvt make check-slvt SLVT_DESIGN="$eco/final/dpc_cluster.v"
 step eco_scan_shift make scan-shift SCAN_NETLIST="$eco/final/dpc_cluster.v" SCAN_CHAINS="$eco/scan/scan_chains.txt" \
     CHECKS_DIR="$eco/checks"
@@ -75,18 +93,13 @@ step eco_proof_refuses_bad make -C "$eco/src" proof-busy-wrap-bad
 spare="$build/release12"
 spare_out="$build/signoff/dpc_cluster_r12"
 step spare_layout make spare-source spare-layout spare-views
-step spare_command signoff run signoff/dpc_cluster_r12.toml -j "$threads" --out "$spare_out" ${SIGNOFF_FLAGS:-}
+signoff_start spare_command signoff/dpc_cluster_r12.toml "$spare_out"
 step spare_distance make spare-distance
 step spare_distance_refuses_bad make spare-distance-bad
 step spare_equiv make spare-equiv
-step spare_ir_virus make ir-virus IR_LAYOUT="$spare/final/dpc_cluster" IR_SIGNOFF="$spare_out" IR_VIRUS_DIR="$spare/ir_virus"
-step spare_ir_macro_bound make ir-macro-bound IR_LAYOUT="$spare/final/dpc_cluster" IR_VIRUS_DIR="$spare/ir_virus"
-step spare_ir_skew make ir-skew IR_LAYOUT="$spare/final/dpc_cluster" IR_VIRUS_DIR="$spare/ir_virus" IR_SKEW_DIR="$spare/ir_skew"
 step spare_views make spare-check-views
 step spare_skew make check-skew SKEW_DB="$spare/final/dpc_cluster.odb" SKEW_SPEF="$spare/final/dpc_cluster.spef" \
     CHECKS_DIR="$spare/checks"
-step spare_clock_drop make check-clock-drop IR_DEF="$spare/final/dpc_cluster.def" \
-    IR_VOLTAGES="$spare_out/ir/VDD.voltage.csv $spare_out/ir/VSS.voltage.csv"
 step spare_slvt make check-slvt SLVT_DESIGN="$spare/final/dpc_cluster.v"
 step spare_scan_shift make scan-shift SCAN_NETLIST="$spare/final/dpc_cluster.v" SCAN_CHAINS="$eco/scan/scan_chains.txt" \
     SCAN_SPARE_PREFIX=spare_ CHECKS_DIR="$spare/checks"
@@ -100,19 +113,14 @@ step spare_proof make -C "$spare/src" proof-busy-wrap
 r13="$build/release13"
 r13_out="$build/signoff/dpc_cluster_r13"
 step r13_layout make r13-source r13-synth r13-layout r13-views
-step r13_command signoff run signoff/dpc_cluster_r13.toml -j "$threads" --out "$r13_out" ${SIGNOFF_FLAGS:-}
+signoff_start r13_command signoff/dpc_cluster_r13.toml "$r13_out"
 step r13_masks make r13-masks
 step r13_equiv make r13-equiv
 step r13_spare_distance make r13-spare-distance
 step r13_spare_distance_refuses_bad make r13-spare-distance-bad
-step r13_ir_virus make ir-virus IR_LAYOUT="$r13/final/dpc_cluster" IR_SIGNOFF="$r13_out" IR_VIRUS_DIR="$r13/ir_virus"
-step r13_ir_macro_bound make ir-macro-bound IR_LAYOUT="$r13/final/dpc_cluster" IR_VIRUS_DIR="$r13/ir_virus"
-step r13_ir_skew make ir-skew IR_LAYOUT="$r13/final/dpc_cluster" IR_VIRUS_DIR="$r13/ir_virus" IR_SKEW_DIR="$r13/ir_skew"
 step r13_views make r13-check-views
 step r13_skew make check-skew SKEW_DB="$r13/final/dpc_cluster.odb" SKEW_SPEF="$r13/final/dpc_cluster.spef" \
     CHECKS_DIR="$r13/checks"
-step r13_clock_drop make check-clock-drop IR_DEF="$r13/final/dpc_cluster.def" \
-    IR_VOLTAGES="$r13_out/ir/VDD.voltage.csv $r13_out/ir/VSS.voltage.csv"
 step r13_slvt make check-slvt SLVT_DESIGN="$r13/final/dpc_cluster.v"
 step r13_scan_shift make scan-shift SCAN_NETLIST="$r13/final/dpc_cluster.v" SCAN_CHAINS="$eco/scan/scan_chains.txt" \
     SCAN_SPARE_PREFIX=spare_ CHECKS_DIR="$r13/checks"
@@ -126,7 +134,7 @@ g20="$build/release20/src"
 g20_out="$build/signoff/dpc_cluster_1g2"
 g20_in_copy=(make -C "$g20" BUILD=build THREADS="$threads" PIN_DEF="$PWD/$build/release13/final/dpc_cluster.def")
 step g20_layout make g20-source g20-layout g20-views
-step g20_command signoff run signoff/dpc_cluster_1g2.toml -j "$threads" --out "$g20_out" ${SIGNOFF_FLAGS:-}
+signoff_start g20_command signoff/dpc_cluster_1g2.toml "$g20_out"
 step g20_pins make g20-pins
 step g20_pins_refuse_bad make g20-pins-bad
 step g20_equiv make g20-equiv
@@ -134,13 +142,8 @@ step g20_pins_def "${g20_in_copy[@]}" check-pins
 step g20_pins_def_refuse_bad "${g20_in_copy[@]}" check-pins-bad
 step g20_spare_distance "${g20_in_copy[@]}" check-spares
 step g20_spare_distance_refuses_bad "${g20_in_copy[@]}" check-spares-bad
-step g20_ir_virus "${g20_in_copy[@]}" ir-virus IR_SIGNOFF="$PWD/$g20_out"
-step g20_ir_macro_bound "${g20_in_copy[@]}" ir-macro-bound
-step g20_ir_skew "${g20_in_copy[@]}" ir-skew
 step g20_views make g20-check-views
 step g20_skew "${g20_in_copy[@]}" check-skew SKEW_DB=build/final/dpc_cluster.odb SKEW_SPEF=build/final/dpc_cluster.spef
-step g20_clock_drop "${g20_in_copy[@]}" check-clock-drop IR_DEF=build/final/dpc_cluster.def \
-    IR_VOLTAGES="$PWD/$g20_out/ir/VDD.voltage.csv $PWD/$g20_out/ir/VSS.voltage.csv"
 step g20_slvt "${g20_in_copy[@]}" check-slvt SLVT_DESIGN=build/final/dpc_cluster.v
 step g20_scan_shift "${g20_in_copy[@]}" scan-shift SCAN_NETLIST=build/final/dpc_cluster.v SCAN_SPARE_PREFIX=spare_
 step g20_checkers "${g20_in_copy[@]}" sim-checkers
@@ -155,7 +158,7 @@ d30="$build/release30/src"
 d30_out="$build/signoff/dpc_cluster_dense"
 d30_in_copy=(make -C "$d30" BUILD=build THREADS="$threads" PIN_DEF="$PWD/$build/release13/final/dpc_cluster.def")
 step d30_layout make d30-source d30-layout d30-views
-step d30_command signoff run signoff/dpc_cluster_dense.toml -j "$threads" --out "$d30_out" ${SIGNOFF_FLAGS:-}
+signoff_start d30_command signoff/dpc_cluster_dense.toml "$d30_out"
 step d30_floorplan "${d30_in_copy[@]}" check-floorplan
 step d30_floorplan_refuses_1_0 make d30-floorplan-bad
 step d30_pins make d30-pins
@@ -163,18 +166,52 @@ step d30_pins_refuse_bad make d30-pins-bad
 step d30_equiv make d30-equiv
 step d30_spare_distance "${d30_in_copy[@]}" check-spares
 step d30_spare_distance_refuses_bad "${d30_in_copy[@]}" check-spares-bad
-step d30_ir_virus "${d30_in_copy[@]}" ir-virus IR_SIGNOFF="$PWD/$d30_out"
-step d30_ir_macro_bound "${d30_in_copy[@]}" ir-macro-bound
-step d30_ir_skew "${d30_in_copy[@]}" ir-skew
 step d30_views make d30-check-views
 step d30_skew "${d30_in_copy[@]}" check-skew SKEW_DB=build/final/dpc_cluster.odb SKEW_SPEF=build/final/dpc_cluster.spef
-step d30_clock_drop "${d30_in_copy[@]}" check-clock-drop IR_DEF=build/final/dpc_cluster.def \
-    IR_VOLTAGES="$PWD/$d30_out/ir/VDD.voltage.csv $PWD/$d30_out/ir/VSS.voltage.csv"
 step d30_slvt "${d30_in_copy[@]}" check-slvt SLVT_DESIGN=build/final/dpc_cluster.v
 step d30_scan_shift "${d30_in_copy[@]}" scan-shift SCAN_NETLIST=build/final/dpc_cluster.v SCAN_SPARE_PREFIX=spare_
 step d30_checkers "${d30_in_copy[@]}" sim-checkers
 step d30_xcheck "${d30_in_copy[@]}" xcheck
 step d30_proof "${d30_in_copy[@]}" proof-busy-wrap
+
+# the results of each release's sign-off, and the checks that read them
+signoff_wait command
+step ir_virus make ir-virus IR_SIGNOFF="$out"
+step ir_macro_bound make ir-macro-bound
+step ir_skew make ir-skew
+step clock_drop make check-clock-drop IR_DEF="$build/final/dpc_cluster.def" \
+    IR_VOLTAGES="$out/ir/VDD.voltage.csv $out/ir/VSS.voltage.csv"
+step ir_virus_refuses_bad make ir-virus-bad IR_SIGNOFF="$out"
+signoff_wait eco_command
+step eco_ir_virus make ir-virus IR_LAYOUT="$eco/final/dpc_cluster" IR_SIGNOFF="$eco_out" IR_VIRUS_DIR="$eco/ir_virus"
+step eco_ir_macro_bound make ir-macro-bound IR_LAYOUT="$eco/final/dpc_cluster" IR_VIRUS_DIR="$eco/ir_virus"
+step eco_ir_skew make ir-skew IR_LAYOUT="$eco/final/dpc_cluster" IR_VIRUS_DIR="$eco/ir_virus" IR_SKEW_DIR="$eco/ir_skew"
+step eco_clock_drop make check-clock-drop IR_DEF="$eco/final/dpc_cluster.def" \
+    IR_VOLTAGES="$eco_out/ir/VDD.voltage.csv $eco_out/ir/VSS.voltage.csv"
+signoff_wait spare_command
+step spare_ir_virus make ir-virus IR_LAYOUT="$spare/final/dpc_cluster" IR_SIGNOFF="$spare_out" IR_VIRUS_DIR="$spare/ir_virus"
+step spare_ir_macro_bound make ir-macro-bound IR_LAYOUT="$spare/final/dpc_cluster" IR_VIRUS_DIR="$spare/ir_virus"
+step spare_ir_skew make ir-skew IR_LAYOUT="$spare/final/dpc_cluster" IR_VIRUS_DIR="$spare/ir_virus" IR_SKEW_DIR="$spare/ir_skew"
+step spare_clock_drop make check-clock-drop IR_DEF="$spare/final/dpc_cluster.def" \
+    IR_VOLTAGES="$spare_out/ir/VDD.voltage.csv $spare_out/ir/VSS.voltage.csv"
+signoff_wait r13_command
+step r13_ir_virus make ir-virus IR_LAYOUT="$r13/final/dpc_cluster" IR_SIGNOFF="$r13_out" IR_VIRUS_DIR="$r13/ir_virus"
+step r13_ir_macro_bound make ir-macro-bound IR_LAYOUT="$r13/final/dpc_cluster" IR_VIRUS_DIR="$r13/ir_virus"
+step r13_ir_skew make ir-skew IR_LAYOUT="$r13/final/dpc_cluster" IR_VIRUS_DIR="$r13/ir_virus" IR_SKEW_DIR="$r13/ir_skew"
+step r13_clock_drop make check-clock-drop IR_DEF="$r13/final/dpc_cluster.def" \
+    IR_VOLTAGES="$r13_out/ir/VDD.voltage.csv $r13_out/ir/VSS.voltage.csv"
+signoff_wait g20_command
+step g20_ir_virus "${g20_in_copy[@]}" ir-virus IR_SIGNOFF="$PWD/$g20_out"
+step g20_ir_macro_bound "${g20_in_copy[@]}" ir-macro-bound
+step g20_ir_skew "${g20_in_copy[@]}" ir-skew
+step g20_clock_drop "${g20_in_copy[@]}" check-clock-drop IR_DEF=build/final/dpc_cluster.def \
+    IR_VOLTAGES="$PWD/$g20_out/ir/VDD.voltage.csv $PWD/$g20_out/ir/VSS.voltage.csv"
+signoff_wait d30_command
+step d30_ir_virus "${d30_in_copy[@]}" ir-virus IR_SIGNOFF="$PWD/$d30_out"
+step d30_ir_macro_bound "${d30_in_copy[@]}" ir-macro-bound
+step d30_ir_skew "${d30_in_copy[@]}" ir-skew
+step d30_clock_drop "${d30_in_copy[@]}" check-clock-drop IR_DEF=build/final/dpc_cluster.def \
+    IR_VOLTAGES="$PWD/$d30_out/ir/VDD.voltage.csv $PWD/$d30_out/ir/VSS.voltage.csv"
 
 echo
 [ -n "$failures" ] && echo "signoff: failed:$failures"
