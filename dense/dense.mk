@@ -85,6 +85,7 @@ d30-trial: d30-source r13-layout
 	$(call d30_trial,west,12)
 	$(call d30_trial,east,24)
 	$(call d30_trial,west,24)
+	$(D30_MAKE) ir BUILD=build/trial_west_24 LAYOUT_NETLIST=build/synth/dpc_cluster.v ROW_GAP=west EAST_PAIR_DROP=24
 
 # the paths by class on the derivative's own placement and tree, and the worst path of each class
 # on its final database, with its extracted parasitics

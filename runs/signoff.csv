@@ -35,6 +35,25 @@ dpc_cluster_1g2,setup_slack_ns,0.019008
 dpc_cluster_1g2,synth_cells,48280
 dpc_cluster_1g2,timed_endpoints,29809
 dpc_cluster_1g2,wire_length_um,529490
+dpc_cluster_dense,bench_lanes,4
+dpc_cluster_dense,bench_products_per_cycle,32
+dpc_cluster_dense,bench_workload_end_ns,4338.43
+dpc_cluster_dense,bench_workload_start_ns,1775.87
+dpc_cluster_dense,cell_area_um2,7418.57
+dpc_cluster_dense,core_area_um2,13478.8
+dpc_cluster_dense,die_area_um2,21408.5
+dpc_cluster_dense,die_aspect,1.4
+dpc_cluster_dense,excepted_endpoints,374
+dpc_cluster_dense,exceptions,10
+dpc_cluster_dense,hold_slack_ns,0.00038
+dpc_cluster_dense,lane_products_per_cycle,8
+dpc_cluster_dense,max_delays_ns,0.909
+dpc_cluster_dense,period_ns,0.909
+dpc_cluster_dense,power_mw,64.5159
+dpc_cluster_dense,setup_slack_ns,0.02477
+dpc_cluster_dense,synth_cells,48172
+dpc_cluster_dense,timed_endpoints,29736
+dpc_cluster_dense,wire_length_um,468207
 dpc_cluster_eco,bench_lanes,4
 dpc_cluster_eco,bench_products_per_cycle,32
 dpc_cluster_eco,bench_workload_end_ns,4338.43
