@@ -34,6 +34,9 @@ R22  r16_release_1_3.rst      sign-off       +12.4       0         +9.4         
 R23  r17_grade_trial.rst      tree           -42.7       -3.84     +1.3          n/a       n/a  not read
 R24  r18_grade.rst            sign-off       +19.0       0         +7.8          0         0    7,504
 R25  r19_release_2_0.rst      sign-off       +19.0       0         +7.8          0         0    7,504
+R26  r20_dense_trial.rst      routed         -39.2       -0.36     +6.1          0         0    7,126
+R27  r21_dense.rst            sign-off       +24.8       0         +0.4          0         0    7,419
+R28  r21_dense.rst            sign-off       +24.8       0         +0.4          0         0    7,419
 ===  =======================  =============  ==========  ========  ============  ========  ===  ==========
 
 R01 gives the synthesis tool's own estimate of the layout with ideal clocks. R03 and R04 rest on
@@ -64,3 +67,8 @@ class after placement and after the tree; its global route missed by 68.1 ps and
 routing was not started. R24 is release 2.0, the grade's frozen RTL laid out by the grade's flow
 in the development folder and signed off there, not from a fresh clone. R25 is release 2.0 with releases
 1.0 to 1.3 beside it, built from a fresh clone; its 2.0 layout is that of R24 byte for byte.
+R26 is the dense tile's trial, four placements of the 1.3 RTL with revision 5 on the dense
+floorplan taken to detailed routing; its row gives the kept placement, with the placed WNS and
+TNS and the routed hold at FF, and the placed cell area. R27 is release 3.0, the kept layout built
+and signed off in the development folder; its WNS and hold are sign-off's worst. R28 is release
+3.0 with releases 1.0 to 2.0 beside it, built from a fresh clone.
