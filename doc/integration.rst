@@ -474,6 +474,77 @@ trees are registered at their second level with the pair still in cycle
 ``build/release20/src/doc``).
 
 
+Release 3.0, the dense tile
+---------------------------
+
+Release 3.0 is the netlist of the chip whose clusters are packed closer. It
+carries the function of release 1.3 at 909 ps and reads revision 5 in ID
+(``0xD9C0_0405`` with four lanes), as "dpc_cluster interface" describes in
+``build/release30/src/doc`` (``make d30-source``). It is a new implementation
+of every layer in a smaller tile, so it shares no mask with 1.0 to 2.0.
+
+``make d30-views`` writes the same set of views as ``make views``, by the
+same steps, to ``build/release30/src/build/views``. The SDCs and models are at
+909 ps on ``core_clk`` with the budgets, uncertainty, derates, loads and
+driving cell of the 1.1 GHz part. ``make d30-check-views`` reads them back as
+``make check-views`` does, with the abstract held to the dense outline. On
+the layout of run R27 every view passed: the SDCs gave the flow's worst setup
+and hold slack in every case, and the models held every figure of flat timing
+within 0.84 ps.
+
+What the chip changes for the dense tile:
+
+- The tile. The outline is 173.124 x 123.660 um (21,409 um2, against
+  24,806 um2), on the same row and site grid. The thermal monitor's keep-out
+  is a 20.775 um square centred at (57.708, 61.830) um.
+- The pin places. Every port keeps its edge, layer, shape and its place in
+  the order of its edge, so the chip's buses keep their order, but the pins
+  move: the west pins stand from 19.980 to 78.204 um (under the macro row),
+  the north pins from 17.148 to 131.868 um and the south pins from 4.380 to
+  162.348 um, with ``core_clk`` at x 86.556 um. Sign-off's frozen check holds
+  the ports and the pin order to the 1.3 final DEF, and ``make d30-pins``
+  finds the LEF's pins on the edges and in the order of the 1.3 abstract.
+  The LEF abstract gives each pin's rectangle.
+- The bump array. The bumps keep the 50 um pitch with VDD and VSS alternating
+  by row and column, but the first VDD bump stands at (8, 12) um from the
+  south-west corner, so four columns (x 8, 58, 108 and 158 um) and three rows
+  (y 12, 62 and 112 um) of 16 um pads land on the tile. The VDD bump at
+  (58, 62) um stands over the keep-out. The chip's bump array must land on
+  these places; ``signoff/dpc_cluster_dense.bumps.toml`` gives the feed
+  points on the M9 straps.
+- Power and IR drop. The workload draws 64.5 mW at TT (sign-off's power check
+  of run R27), so the power-virus load for IR is 80.6 mW. At that load the
+  block's own drop is 2.85% on VDD and 2.05% on VSS, which leaves the chip
+  0.15 and 0.95 points of the 3% budget. The bound from the macros' supply
+  pins puts the VDD drop between 2.67% and 3.43%, depending on how a macro's
+  own grid spreads its current, so the chip should leave no VDD margin
+  there. The worst clock cells drop 1.71% (VDD) and 1.63% (VSS), within the
+  2% for clock cells.
+- Timing. ``core_clk`` runs at 909 ps, ``reg_clk`` at 5.0 ns and shift at
+  10 ns, as for 1.3. Hold at FF is thinner than in 1.3: sign-off's worst hold
+  slack is +0.4 ps, on ``fill_tdata`` inputs, against +9.4 ps in 1.3.
+- Spares for a metal-only fix: 36 clusters of the 1.2 plan (16 RVT cells
+  each, 576 spares) are placed before the clock tree, named ``spare_*`` and
+  marked do-not-touch, and every logic cell lies within 25 um of a complete
+  cluster (``make -C build/release30/src check-spares``).
+
+The clock reference arrivals that the 3.0 SDCs use, from the same register
+search as in section "Constraints" (ps):
+
+======  ==========  ==================  ==================
+corner  clock       early arrival (ps)  late arrival (ps)
+======  ==========  ==================  ==================
+SS      core_clk    251.357             296.551
+SS      reg_clk     264.998             307.003
+TT      core_clk    179.428             211.182
+TT      reg_clk     181.776             209.658
+FF      core_clk    139.936             163.376
+FF      reg_clk     133.844             153.750
+======  ==========  ==================  ==================
+
+The minimum period of ``core_clk`` in the SS function model is 889.5 ps
+(899.9 ps for 1.3).
+
 Pins
 ----
 

@@ -12,9 +12,79 @@ drop, the hand-off timing models where a path meets a macro) is an estimate.
 Release 3.0
 -----------
 
-Release 3.0 is the dense tile. It carries the function of release 1.3 at 909 ps (``core_clk``) in
-a 1.4:1 outline of at most 21,500 um2, and reads revision 0x05 in ID. Its figures are given here
-once its release run is made.
+Release 3.0 is the dense tile: the function of release 1.3 at 909 ps, laid out anew from the RTL
+to the GDS in a 1.4:1 outline of 173.124 x 123.660 um (21,409 um2, against 24,806 um2), with the
+same ports, I/O budgets, clocks, modes and limits, and revision 5 in ID. Its pins keep the edges
+and the order of 1.3, spread over the new edges (``doc/dense_layout.png``, drawn by ``make
+doc/dense_layout.png``). The integration notes, section "Release 3.0, the dense tile", give 3.0
+as the netlist and views of that chip and what the chip changes for it: the tile, the pin places
+and the bump array.
+
+Changes
+~~~~~~~
+
+The sources of 3.0 are the patches in ``dense/``, applied to a copy of the 1.3 copy in
+``build/release30/src``, whose own make lays it out (``make d30-layout``, ``d30-views``,
+``d30-check-views``, ``d30-equiv``, ``d30-pins``). ``dense/dense.mk`` holds the targets. These
+are the changes from 1.3:
+
+- RTL and model (``dense/01_rtl_model.patch``): revision 5 only. The trial (run R26) closed every
+  path class by placement, sizing and threshold swaps, so no RTL change was taken.
+- Flow (``dense/02_flow.patch``). The outline is fixed at 173.124 x 123.660 um. The element banks
+  stand as four mirrored pairs along the north edge with the free 9.2 um at the west end, and the
+  scale banks as a mirrored pair at the east edge, its top 24 um under the row, its channel open
+  to the north; both were chosen from four placements compared at global route (run R26). Every
+  pin keeps its edge, layer, shape and order from the 1.3 final DEF, spread over the new edge.
+  Each north port's buffer stands under its pin. The bumps start at (8, 12) um. The spare
+  clusters of the 1.2 plan (36 for the new area) are placed before the clock tree, and hold is
+  repaired with RVT cells only. New reports: the scale paths (``flow/review_paths.tcl``), the
+  density on rows (``flow/density.tcl``) and the congestion map (``scripts/congestion_map.py``).
+- Specification, interface and review table (``dense/03_documents.patch``). The specification's
+  section "Dense tile (release 3.0)" derives the outline, the keep-out on the new width, the
+  macro places, the scale path and its stage table entry, the band over the keep-out, the pins,
+  the bumps, the density on rows and the spares; the review table holds DT-1 to DT-5 with the run
+  or test that shows each.
+- Sign-off configuration ``signoff/dpc_cluster_dense.toml``, with the locked limits, the bumps of
+  ``signoff/dpc_cluster_dense.bumps.toml`` (``make d30-bumps``), a ``[frozen]`` table from the 1.3
+  final DEF that keeps the ports and the pin order, outline goals, and the 1.0 and 1.3 faults
+  rebased on the copy.
+- The floorplan check takes the level's utilization (``-level``): 54% for 1.0 to 2.0, 61% for
+  3.0. The LEF pin check compares pins by edge and order in another footprint (``--size``).
+
+Figures
+~~~~~~~
+
+The table of ``runs/r21_dense.rst`` gives the final figures against 1.3 (run R27). In brief:
+setup at SS +11.5 ps (sign-off +24.8 ps), hold at FF +6.1 ps (sign-off +0.4 ps), minimum period
+889.5 ps in the SS model, 64.5 mW at the workload, IR at 1.25 times 2.85% on VDD and 2.05% on VSS,
+clock cells 1.71% and 1.63%, skew 38.9 ps at SS, port-register spread 15.8 ps, SLVT 9.2%, 52,777
+cells with 576 spares, utilization 61.24% at the floorplan and 63.4% on the rows once placed,
+no overflow.
+
+Release run
+~~~~~~~~~~~
+
+Release 3.0 is built from commit ``b75a26e``. ``SIGNOFF_FLAGS=--release make signoff`` from a
+fresh clone with an empty build folder and 4 threads (run R28, 87.7 minutes) built 1.0 to 3.0 and
+gave SIGNOFF PASS for all six configurations, ``dpc_cluster_dense`` with 31 passed, and all 105
+project-check steps passed. The final DEFs of 1.0 to 2.0 are byte for byte as released, and that
+of 3.0 (sha256 ``e04176f6``) gave the figures of the development run R27. Commits after
+``b75a26e`` touch only the README, the documents in ``doc/``, ``runs/`` and ``tools/README.rst``.
+
+Open
+~~~~
+
+- Hold at FF is thin: sign-off's worst is +0.4 ps on ``fill_tdata`` inputs, and ``make
+  ir-skew`` estimates -5.1 ps there with the 1.25 times drop. A hold repair margin of 15 ps on the
+  routed block gave +12.6 ps but moved ``rsp_ready``'s hold arc in the SS shift model 5.2 ps from
+  flat timing, over the views check's bar, and was not kept.
+- VDD drop at 1.25 times is 2.85% at element bank 6, 0.15 points under the bar, and the macro
+  bound reaches 2.67% to 3.43% at element bank 2, its top over the 3% bar if a macro's own grid
+  carried its whole current to its worst pin (2.08% to 2.87% on 2.0). No other bump offset in
+  the plan's range was tried.
+- Skew at SS is 38.9 ps (23.1 ps in 1.3) and the port-register spread 15.8 ps (6.2 ps), within
+  their bars of 80 and 30 ps.
+- The trial ran one seed for each of four placements, and no placer density but 0.6.
 
 Release 2.0
 -----------
