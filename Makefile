@@ -156,7 +156,7 @@ help:
 	@echo "make views    the hand-off views in build/views; make check-views reads them back, check-views-bad refuses bad copies"
 	@echo "make ir-virus static IR of both rails at 1.25 times the power virus; ir-virus-bad, ir-maps, ir-skew, ir-place, ir-macro-bound"
 	@echo "make ir-breakdown  the drop of both rails by layer from SPICE decks of the IR run; ir-share, ir-share-releases, ir-map-check, dense-ir-maps, dense-ir-map-check; each -bad refuses a bad case"
-	@echo "make check-gating  enable setup and hold of every clock gate at SS and FF in both modes, check-gating-final on the final parasitics; check-gating-bad refuses a late gate clock and an untimed enable"
+	@echo "make check-gating  enable setup and hold of every clock gate at SS and FF in both modes (check-gating-final on the final parasitics); gated-power, the workload with the gated clock nets at core_clk's rate, and its ir-virus-gated, ir-share-gated, check-clock-drop-gated; each -bad refuses a bad case"
 	@echo "make checks   the own checks of skew, clock-cell drop, SLVT, scan shift and reset; checks-bad refuses bad inputs"
 	@echo "make eco-layout, eco-views, eco-check-views, eco-equiv, eco-report  release 1.1, the ECO on the 1.0 database, in build/release11"
 	@echo "make ci       the landing checks: sign-off of the bench, the flow through placement, equivalence, early sign-off"
