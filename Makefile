@@ -157,6 +157,7 @@ help:
 	@echo "make ir-virus static IR of both rails at 1.25 times the power virus; ir-virus-bad, ir-maps, ir-skew, ir-place, ir-macro-bound"
 	@echo "make ir-breakdown  the drop of both rails by layer from SPICE decks of the IR run; ir-share, ir-share-releases, ir-map-check, dense-ir-maps, dense-ir-map-check; each -bad refuses a bad case"
 	@echo "make power-breakdown  sign-off's workload power of POWER_FINAL by group, unit and register group, with the idle run; power-workload, power-idle"
+	@echo "make check-power-workload, check-power-idle  standard cells' power of the new release against the old at a bar; each -bad refuses a bad case"
 	@echo "make checks   the own checks of skew, clock-cell drop, SLVT, scan shift and reset; checks-bad refuses bad inputs"
 	@echo "make eco-layout, eco-views, eco-check-views, eco-equiv, eco-report  release 1.1, the ECO on the 1.0 database, in build/release11"
 	@echo "make ci       the landing checks: sign-off of the bench, the flow through placement, equivalence, early sign-off"
