@@ -99,6 +99,8 @@ def main():
                         help="largest difference of the plain run's internal, switching or leakage power from "
                              "sign-off's table, %% of sign-off's")
     parser.add_argument("--out", required=True, help="report.json to write for the gated table")
+    parser.add_argument("--ir-table", required=True,
+                        help="table to write for the IR run: the gated table with the macros' rows of sign-off's")
     arguments = parser.parse_args()
 
     report_mw = read_report_power(arguments.report)
@@ -212,6 +214,22 @@ def main():
     behind_added = sum(behind[name][3] - behind[name][2] for name in kinds)
     if not behind_added > 0:
         faults.append(f"the cells on the {len(nets)} raised nets gain {1e3 * behind_added:.6f} mW, nothing was raised")
+
+    # the macros stay at sign-off's rows, which the IR run lifts to their figures;
+    # a macro behind a bank gate would else count its clock twice
+    macro_added_mw = 1e3 * (sums["macros"][3] - sums["macros"][2])
+    with open(arguments.gated) as stream:
+        rows = stream.read().splitlines()
+    with open(arguments.signoff_table) as stream:
+        signoff_rows = {line.split("\t", 1)[0]: line for line in stream.read().splitlines()[1:]}
+    Path(arguments.ir_table).parent.mkdir(parents=True, exist_ok=True)
+    with open(arguments.ir_table, "w") as out:
+        out.write(rows[0] + "\n")
+        for line in rows[1:]:
+            instance = line.split("\t", 1)[0]
+            out.write((signoff_rows[instance] if kind(instance) == "macros" else line) + "\n")
+    added_mw -= macro_added_mw
+    print(f"gated_power: the IR table keeps the macros' rows of sign-off's table ({macro_added_mw:+.3f} mW left out)")
 
     # sign-off's figure with the power that the raised nets add, which the IR
     # run takes as the table's total

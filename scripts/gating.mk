@@ -86,18 +86,18 @@ gated_power_run = mkdir -p $(1) && \
 gated_compare = python3 scripts/gated_power.py --signoff-table $(GATED_SIGNOFF)/power/instances.tsv \
 	--report $(GATED_SIGNOFF)/report.json --plain $(1)/plain.tsv --gated $(2) --raised $(1)/raised.tsv \
 	--def $(GATED_LAYOUT).def $(addprefix --clock-port ,$(CHECK_CLOCK_PORTS)) --tolerance $(GATED_TOLERANCE) \
-	--out $(3)
+	--out $(3) --ir-table $(dir $(3))ir_instances.tsv
 
 gated-power:
 	@$(call gated_power_run,$(GATED_DIR),$(GATED_SPEF),$(GATED_CLOCK))
 	@grep -E "^(activity|plain|raised|gated):" $(GATED_DIR)/power.log
 	@$(call gated_compare,$(GATED_DIR),$(GATED_DIR)/instances.tsv,$(GATED_DIR)/report.json) | tee $(GATED_DIR)/compare.txt
 
-# the IR run, its macro bound, share and clock-cell drop on the gated table
+# the IR run, its macro bound, share and clock-cell drop on the gated table, the macros at their figures
 ir-virus-gated:
-	@for file in instances.tsv report.json; do [ -f $(GATED_DIR)/$$file ] || \
+	@for file in ir_instances.tsv report.json; do [ -f $(GATED_DIR)/$$file ] || \
 	    { echo "FAIL no $(GATED_DIR)/$$file: run make gated-power first"; exit 1; }; done
-	@$(MAKE) --no-print-directory ir-virus IR_TABLE=$(GATED_DIR)/instances.tsv IR_REPORT=$(GATED_DIR)/report.json \
+	@$(MAKE) --no-print-directory ir-virus IR_TABLE=$(GATED_DIR)/ir_instances.tsv IR_REPORT=$(GATED_DIR)/report.json \
 	    IR_VIRUS_DIR=$(GATED_IR_DIR)
 	@$(MAKE) --no-print-directory ir-macro-bound IR_VIRUS_DIR=$(GATED_IR_DIR)
 
