@@ -117,6 +117,13 @@ def main():
     if args.hints:
         shutil.copytree(args.hints, inputs / "stages")
         job.append("hints: ['in/stages']")
+        # hints of clock gates or moved registers name the job keys that they need
+        lec = Path(args.hints) / "hints.lec"
+        if lec.exists():
+            for line in lec.read_text().splitlines():
+                needed = re.match(r"# the job needs (.+)$", line)
+                if needed:
+                    job += [item.strip() for item in re.split(r"[,;]\s*(?=\w+:)", needed.group(1))]
     job += [f"threads: {args.threads}", f"budget_wall_s: {args.wall}", "report_json: report.json", "log_file: eqcheck.log"]
     (work / "job.yaml").write_text("\n".join(job) + "\n")
 

@@ -8,7 +8,7 @@ foreach {key value} $argv {
 }
 foreach key {-files -out} {
     if {![dict exists $options $key]} {
-        error "usage: gatesyn tools/synth.tcl -files LIST -out DIR \[-top NAME\] \[-sdc FILE\] \[-threads N\] \[-param NAME=VALUE\].. \[-slvt_limit PERCENT\]"
+        error "usage: gatesyn tools/synth.tcl -files LIST -out DIR \[-top NAME\] \[-sdc FILE\] \[-threads N\] \[-param NAME=VALUE\].. \[-slvt_limit PERCENT\] \[-gating SETTINGS\]"
     }
 }
 set top [dict get $options -top]
@@ -84,12 +84,25 @@ set_dont_touch $clock_gates
 # so ports must not lose the tree's depth here; the layout balances the tree itself
 set_layout_estimate -figures {latency 0 latency_growth 0}
 
+# inferred clock gates
+# only where a release's settings ask for them; the settings file holds a dict clock_gating
+# with the gate cell, the fewest and most register bits a gate and the registers that keep their clock
+if {[dict exists $options -gating]} {
+    source [dict get $options -gating]
+    set_clock_gating -cells [dict get $clock_gating cell] -min_bits [dict get $clock_gating min_bits] \
+        -max_bits [dict get $clock_gating max_bits] -not_behind_gates -except [dict get $clock_gating except]
+}
+
 # build
 file delete -force $out/stages
 synthesize -effort high -stages $out/stages -removed $out/reports/removed.txt
 
 # netlist
 write_netlist $out/$top.v
+if {[dict exists $options -gating]} {
+    file delete -force $out/hints
+    write_hints $out/hints
+}
 write_register_record -flat $out/reports/registers.tsv
 
 # reports
