@@ -73,7 +73,7 @@ power-idle: $(CELL_MODELS)
 	    > $(IDLE_DIR)/files.f
 	@echo "power: $(IDLE_RUN) run of $(POWER_FINAL)/dpc_cluster.v, $(IDLE_WINDOW_CYCLES) core_clk cycles"
 	@start=$$(date +%s); \
-	$(call SIM_RUN,$(IDLE_DIR)/files.f,idle_tb,1ns/1ps) +nospecify +settle_cycles=$(IDLE_SETTLE_CYCLES) \
+	$(call SIM_RUN,$(IDLE_DIR)/files.f,idle_tb,1ns/1ps) +settle_cycles=$(IDLE_SETTLE_CYCLES) \
 	    +window_cycles=$(IDLE_WINDOW_CYCLES) +dump=$(IDLE_DIR)/$(IDLE_RUN).vcd > $(IDLE_DIR)/sim.log 2>&1 || \
 	    { tail -n 20 $(IDLE_DIR)/sim.log; echo "FAIL the $(IDLE_RUN) simulation, see $(IDLE_DIR)/sim.log"; exit 1; }; \
 	echo "power: simulation in $$(( $$(date +%s) - start )) s"
