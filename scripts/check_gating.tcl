@@ -52,6 +52,9 @@ if {$spef ne ""} {
 } else {
     estimate_parasitics -placement
 }
+# the port delays count from the propagated tree's mean arrival, as in the
+# flow after the tree and in sign-off
+set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
