@@ -154,6 +154,7 @@ help:
 	@echo "make g20-layout, g20-views, g20-check-views, g20-equiv, g20-pins, g20-trial, g20-classes, g20-classes-final, g20-review-paths  release 2.0, the 1.2 GHz grade, in build/release20"
 	@echo "make d30-layout, d30-views, d30-check-views, d30-equiv, d30-pins, d30-trial, d30-classes, d30-classes-final, d30-review-paths, d30-density, d30-bumps  release 3.0, the dense tile, in build/release30"
 	@echo "make d31-layout, d31-views, d31-check-views, d31-equiv, d31-pins, d31-screen, d31-trial, d31-bumps, d31-congestion, d31-hold, d31-ir-maps  release 3.1, the dense tile's margins, in build/release31"
+	@echo "make d32-layout, d32-views, d32-check-views, d32-equiv, d32-pins, d32-trial, d32-bumps, d32-congestion, d32-hold, d32-ir-maps  release 3.2, power recovery with inferred clock gates, in build/release32"
 	@echo "make views    the hand-off views in build/views; make check-views reads them back, check-views-bad refuses bad copies"
 	@echo "make ir-virus static IR of both rails at 1.25 times the power virus; ir-virus-bad, ir-maps, ir-skew, ir-place, ir-macro-bound"
 	@echo "make ir-breakdown  the drop of both rails by layer from SPICE decks of the IR run; ir-share, ir-share-releases, ir-map-check, dense-ir-maps, dense-ir-map-check; each -bad refuses a bad case"
@@ -185,3 +186,6 @@ include dense/dense.mk
 
 # release 3.1, the dense tile laid out again from the 3.0 RTL with its margins, in the 3.0 copy
 include dense/margins/margins.mk
+
+# release 3.2, the dense tile laid out again from the 3.0 RTL with inferred clock gates, in the 3.1 copy
+include dense/power/power.mk
