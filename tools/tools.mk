@@ -9,8 +9,9 @@ SYNTH_RUN = gatesyn tools/synth.tcl -threads $(THREADS)
 # the line of the synthesis log with cells, registers, area and the clock estimate
 SYNTH_SUMMARY = FLOW-040
 
-# clock tree builder's own options: a skew bound, and no copies of the planned branch buffers
-CTS_ARGS = -max_skew 60 -no_gate_clones
+# clock tree builder's own options: a skew bound (ps, CTS_MAX_SKEW), and no copies of the planned branch buffers
+CTS_MAX_SKEW ?= 60
+CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -no_gate_clones
 
 # place and route: add the Tcl script
 PNR_RUN = laypnr -threads $(THREADS) -no_init -no_splash -exit
