@@ -89,6 +89,19 @@ step d31_placement make -C "$d31" straps check-floorplan BUILD=build PIN_DEF="$P
 step d31_early signoff run signoff/dpc_cluster_r31.toml --early "$d31/build/straps/dpc_cluster.def" \
     --out "$build/signoff/ci_d31_early"
 
+# release 3.2: the RTL of revision 0x06 with its bench and planted faults, synthesis with the
+# inferred clock gates, the flow through placement with the straps, the floorplan check, the
+# equivalence of the placed netlist with the gates' hints and the early sign-off
+d32="$build/release32/src"
+step d32_source make d32-source
+step d32_function signoff run signoff/dpc_cluster_r32.toml --only lock,design,bench,faults \
+    --out "$build/signoff/ci_d32_function"
+step d32_placement make -C "$d32" straps check-floorplan BUILD=build PIN_DEF="$PWD/$build/floorplan/dpc_cluster.def"
+step d32_equivalence make -C "$d32" equiv BUILD=build EQUIV_NETLIST="$PWD/$d32/build/place/dpc_cluster.v" \
+    EQUIV_DIR=build/place/equiv
+step d32_early signoff run signoff/dpc_cluster_r32.toml --early "$d32/build/straps/dpc_cluster.def" \
+    --out "$build/signoff/ci_d32_early"
+
 echo
 [ -n "$failures" ] && echo "ci: failed:$failures"
 echo "$passed passed, $failed failed"

@@ -26,7 +26,7 @@ CELL_MODELS := $(CELL_MODELS_RVT) $(foreach vt,L SL,$(patsubst %.v,$(CELL_MODEL_
 
 # the checks: new release against old, standard cells only
 POWER_WORKLOAD_BAR ?= 0.85
-POWER_IDLE_BAR ?= 0.667
+POWER_IDLE_BAR ?= 0.66666
 POWER_OLD_REPORT ?= $(BUILD)/signoff/dpc_cluster_r31/report.json
 POWER_NEW_REPORT ?= $(BUILD)/signoff/dpc_cluster_r32/report.json
 POWER_OLD_IDLE ?= $(BUILD)/power/r31/$(IDLE_RUN)/summary.txt

@@ -203,6 +203,38 @@ step d31_macros make d31-macros
 step d31_macros_refuse_bad make d31-macros-bad
 step d31_port_leaves make d31-port-leaves
 
+# release 3.2, the 3.0 RTL of revision 0x06 with inferred clock gates in the 3.1 tile, its own
+# sign-off and every check of 3.1, with the gates' enables, the power against 3.1 and the IR
+# load with the gated clock nets at the root's rate
+d32="$build/release32/src"
+d32_out="$build/signoff/dpc_cluster_r32"
+d32_in_copy=(make -C "$d32" BUILD=build THREADS="$threads" PIN_DEF="$PWD/$build/release13/final/dpc_cluster.def")
+step d32_layout make d32-source d32-layout d32-views
+signoff_start d32_command signoff/dpc_cluster_r32.toml "$d32_out"
+step d32_floorplan "${d32_in_copy[@]}" check-floorplan
+step d32_pins make d32-pins
+step d32_pins_refuse_bad make d32-pins-bad
+step d32_equiv make d32-equiv
+step d32_spare_distance "${d32_in_copy[@]}" check-spares
+step d32_spare_distance_refuses_bad "${d32_in_copy[@]}" check-spares-bad
+step d32_views make d32-check-views
+step d32_skew "${d32_in_copy[@]}" check-skew SKEW_DB=build/final/dpc_cluster.odb SKEW_SPEF=build/final/dpc_cluster.spef
+step d32_slvt "${d32_in_copy[@]}" check-slvt SLVT_DESIGN=build/final/dpc_cluster.v
+step d32_scan_shift "${d32_in_copy[@]}" scan-shift SCAN_NETLIST=build/final/dpc_cluster.v SCAN_SPARE_PREFIX=spare_
+step d32_checkers "${d32_in_copy[@]}" sim-checkers
+step d32_xcheck "${d32_in_copy[@]}" xcheck
+step d32_proof "${d32_in_copy[@]}" proof-busy-wrap
+step d32_congestion make d32-congestion
+step d32_macros make d32-macros
+step d32_port_leaves make d32-port-leaves
+step d32_gating "${d32_in_copy[@]}" check-gating
+step d32_gating_final "${d32_in_copy[@]}" check-gating-final
+step d32_gating_refuses_bad "${d32_in_copy[@]}" check-gating-bad
+step d31_power_idle make power-idle POWER_RELEASE=r31
+step d32_power_idle make power-idle POWER_RELEASE=r32
+step d32_power_idle_check make check-power-idle
+step d32_power_idle_refuses_bad make check-power-idle-bad
+
 # the results of each release's sign-off, and the checks that read them
 signoff_wait command
 step ir_virus make ir-virus IR_SIGNOFF="$out"
@@ -259,6 +291,19 @@ step d31_clock_drop "${d31_in_copy[@]}" check-clock-drop IR_DEF=build/final/dpc_
     IR_VOLTAGES="$PWD/$d31_out/ir/VDD.voltage.csv $PWD/$d31_out/ir/VSS.voltage.csv"
 step d31_ir_maps make d31-ir-maps D31_RUN="$run"
 step d31_ir_map_check make d31-ir-map-check
+signoff_wait d32_command
+step d32_hold make d32-hold D32_SIGNOFF_OUT="$d32_out"
+step d32_power_workload make check-power-workload
+step d32_power_workload_refuses_bad make check-power-workload-bad
+step d32_ir_virus "${d32_in_copy[@]}" ir-virus IR_SIGNOFF="$PWD/$d32_out"
+step d32_gated_power "${d32_in_copy[@]}" gated-power IR_SIGNOFF="$PWD/$d32_out"
+step d32_gated_power_refuses_bad "${d32_in_copy[@]}" gated-power-bad IR_SIGNOFF="$PWD/$d32_out"
+step d32_ir_virus_gated "${d32_in_copy[@]}" ir-virus-gated IR_SIGNOFF="$PWD/$d32_out"
+step d32_ir_share "${d32_in_copy[@]}" ir-share-gated GATED_IR_NAME=3.2 IR_SHARE_BARS="--drop-bar 2.5 --bound-bar 2.5 --clock-bar 1.5 --share-bar 0.5"
+step d32_clock_drop "${d32_in_copy[@]}" check-clock-drop-gated
+step d32_ir_skew make d32-ir-skew
+step d32_ir_maps make d32-ir-maps D32_RUN="$run"
+step d32_ir_map_check make d32-ir-map-check
 step ir_map_refuses_other make ir-map-check-bad
 step ir_share_releases make ir-share-releases
 

@@ -92,27 +92,28 @@ D32_SIGNOFF_OUT ?= $(BUILD)/signoff/dpc_cluster_r32
 d32-hold:
 	@python3 scripts/check_figures.py --report $(D32_SIGNOFF_OUT)/report.json $(D31_HOLD_BARS)
 
-# setup and hold with the 1.25 times drop on every path at SS and FF in both modes, at least 0
+# setup and hold with the 1.25 times drop of the gated IR load on every path at SS and FF in both
+# modes, at least 0
 D32_IR_SKEW_LOGS = func_SS=$(D32_SRC)/build/ir_skew/SS.log func_FF=$(D32_SRC)/build/ir_skew/FF.log \
 	shift_SS=$(D32_SRC)/build/ir_skew_shift/SS.log shift_FF=$(D32_SRC)/build/ir_skew_shift/FF.log
 
 d32-ir-skew:
-	$(D32_MAKE) ir-skew
-	$(D32_MAKE) ir-skew CHECK_SDC=constraints/shift.sdc IR_SKEW_DIR=build/ir_skew_shift
+	$(D32_MAKE) ir-skew IR_VIRUS_DIR=build/ir_virus_gated
+	$(D32_MAKE) ir-skew IR_VIRUS_DIR=build/ir_virus_gated CHECK_SDC=constraints/shift.sdc IR_SKEW_DIR=build/ir_skew_shift
 	@python3 scripts/check_ir_skew.py $(addprefix --log ,$(D32_IR_SKEW_LOGS)) --min-slack 0
 
-# the maps of 3.2 from the copy's IR run, and their check against the 3.2 layout and 3.1's
-D32_RUN ?= R34
+# the maps of 3.2 from the copy's IR run on the gated load, and their check against the 3.2 layout
+D32_RUN ?= R36
 D32_MAP = python3 scripts/ir_map.py --def $(D32_SRC)/build/final/dpc_cluster.def $(addprefix --lef ,$(IR_MACRO_LEFS)) \
 	--convert $(CONVERT) --layout "release 3.2, dense tile" --run "$(D32_RUN)"
 
 d32-ir-maps:
-	$(D32_MAP) --pixel 0.25 --title "VDD, $(IR_MAP_TITLE)" --out doc/dense_power_ir_vdd.png VDD=$(D32_SRC)/build/ir_virus/VDD.voltage.csv
-	$(D32_MAP) --pixel 0.25 --title "VSS, $(IR_MAP_TITLE)" --out doc/dense_power_ir_vss.png VSS=$(D32_SRC)/build/ir_virus/VSS.voltage.csv
+	$(D32_MAP) --pixel 0.25 --title "VDD, $(IR_MAP_TITLE)" --out doc/dense_power_ir_vdd.png VDD=$(D32_SRC)/build/ir_virus_gated/VDD.voltage.csv
+	$(D32_MAP) --pixel 0.25 --title "VSS, $(IR_MAP_TITLE)" --out doc/dense_power_ir_vss.png VSS=$(D32_SRC)/build/ir_virus_gated/VSS.voltage.csv
 
 d32-ir-map-check:
 	@$(MAKE) --no-print-directory ir-map-check IR_MAP_CHECK_MAPS="doc/dense_power_ir_vdd.png doc/dense_power_ir_vss.png" \
-	    IR_MAP_CHECK_DEF=$(D32_SRC)/build/final/dpc_cluster.def IR_MAP_CHECK_VOLTAGES=$(D32_SRC)/build/ir_virus
+	    IR_MAP_CHECK_DEF=$(D32_SRC)/build/final/dpc_cluster.def IR_MAP_CHECK_VOLTAGES=$(D32_SRC)/build/ir_virus_gated
 
 # the macro row, the scale pair and the keep-out in their 3.1 places
 d32-macros: d32-layout d31-layout
