@@ -160,6 +160,7 @@ help:
 	@echo "make check-gating  enable setup and hold of every clock gate at SS and FF in both modes (check-gating-final on the final parasitics); gated-power, the workload with the gated clock nets at core_clk's rate, and its ir-virus-gated, ir-share-gated, check-clock-drop-gated; each -bad refuses a bad case"
 	@echo "make power-breakdown  sign-off's workload power of POWER_FINAL by group, unit and register group, with the idle run; power-workload, power-idle"
 	@echo "make check-power-workload, check-power-idle  standard cells' power of the new release against the old at a bar; each -bad refuses a bad case"
+	@echo "make power-estimate  the bench's workload on ESTIMATE_NETLIST (by default written from ESTIMATE_DB) and its power on ESTIMATE_DB and ESTIMATE_SPEF (none: placement estimate) by group and unit; power-estimate-compare, check-power-estimate; each -bad refuses a bad case"
 	@echo "make checks   the own checks of skew, clock-cell drop, SLVT, scan shift and reset; checks-bad refuses bad inputs"
 	@echo "make eco-layout, eco-views, eco-check-views, eco-equiv, eco-report  release 1.1, the ECO on the 1.0 database, in build/release11"
 	@echo "make ci       the landing checks: sign-off of the bench, the flow through placement, equivalence, early sign-off"

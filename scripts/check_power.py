@@ -76,10 +76,19 @@ def idle(path):
     return run, cycles, cells
 
 
+def parasitics(path):
+    """Whether an estimate's power rests on extracted parasitics or on the placement's estimate."""
+    lines = [line for line in Path(path).read_text().splitlines() if line.startswith("parasitics: ")]
+    if len(lines) != 1:
+        fail(f"{path} has {len(lines)} parasitics lines, not one")
+    return "placement" if lines[0] == "parasitics: estimated from the placement" else "extracted"
+
+
 def main():
     parser = argparse.ArgumentParser(description="standard cells' power of a new release against an old one")
-    parser.add_argument("kind", choices=["workload", "idle"])
-    parser.add_argument("--old", required=True, help="the old release's report.json (workload) or idle summary")
+    parser.add_argument("kind", choices=["workload", "idle", "estimate"])
+    parser.add_argument("--old", required=True,
+                        help="the old release's report.json (workload), idle summary or workload estimate's summary")
     parser.add_argument("--new", required=True, help="the new release's, of the same kind")
     parser.add_argument("--bar", type=float, required=True, help="largest new power as a share of the old")
     arguments = parser.parse_args()
@@ -96,8 +105,13 @@ def main():
         if old_run != new_run:
             fail(f"the summaries are of two runs, {old_run} and {new_run}")
         if old_cycles != new_cycles:
-            fail(f"the idle windows differ, {old_cycles} and {new_cycles} core_clk cycles")
+            fail(f"the {old_run} windows differ, {old_cycles} and {new_cycles} core_clk cycles")
         what = f"{old_run} run's"
+        if arguments.kind == "estimate":
+            old_kind, new_kind = parasitics(arguments.old), parasitics(arguments.new)
+            if old_kind != new_kind:
+                fail(f"the estimates rest on two kinds of parasitics, {old_kind} and {new_kind}")
+            what = f"estimated {old_run}"
     if old <= 0:
         fail(f"the old release's standard cells draw {old:.3f} mW")
 

@@ -147,11 +147,21 @@ def window_of(path):
     if not Path(path).is_file():
         fail(f"no file {path}", 2)
     for line in Path(path).read_text().splitlines():
-        match = re.match(r"idle: window from ([\d.]+) to ([\d.]+) ns, (\d+) core_clk and (\d+) reg_clk cycles", line)
+        match = re.match(r"\w+: window from ([\d.]+) to ([\d.]+) ns, (\d+) core_clk and (\d+) reg_clk cycles", line)
         if match:
             start, end = float(match.group(1)), float(match.group(2))
             return start, end, int(match.group(3)), int(match.group(4))
-    fail(f"{path} gives no window of the idle run")
+    fail(f"{path} gives no window of the run")
+
+
+def run_notes(path):
+    """The parasitics and activity lines of a router power run's log."""
+    if not Path(path).is_file():
+        fail(f"no file {path}", 2)
+    notes = [line for line in Path(path).read_text().splitlines() if re.match(r"(parasitics|activity): ", line)]
+    if not any(line.startswith("parasitics: ") for line in notes):
+        fail(f"{path} names no parasitics")
+    return notes
 
 
 def summary(arguments):
@@ -178,6 +188,8 @@ def summary(arguments):
         lines.append(f"window {start:.3f} to {end:.3f} ns, {end - start:.3f} ns, {core} core_clk and {reg} reg_clk cycles")
         if core < arguments.least_cycles:
             lines.append(f"FAIL the window holds {core} core_clk cycles, fewer than {arguments.least_cycles}")
+    if arguments.run_log:
+        lines += run_notes(arguments.run_log)
     lines += [f"total_mw {1e3 * total:.3f}", f"macros_mw {1e3 * macros:.3f}", f"standard_cells_mw {1e3 * cells:.3f}"]
     if arguments.report:
         if not Path(arguments.report).is_file():
@@ -350,6 +362,69 @@ def registers(arguments):
     print(text, end="")
 
 
+def read_summary(folder):
+    """Record lines, power by group and power by unit and group of a summary's folder, in mW."""
+    folder = Path(folder)
+    for name in ("summary.txt", "groups.tsv", "units.tsv"):
+        if not (folder / name).is_file():
+            fail(f"no file {folder / name}", 2)
+    record = [line for line in (folder / "summary.txt").read_text().splitlines()
+              if re.match(r"(power run|window|parasitics|activity)[ :]", line)]
+    window = next((line for line in record if line.startswith("window ")), None)
+    if window is None:
+        fail(f"{folder / 'summary.txt'} gives no window")
+    groups = {}
+    for line, row in read_rows(folder / "groups.tsv", ["group", "power_mw"]):
+        groups[row["group"]] = number(row["power_mw"], folder / "groups.tsv", line, "power_mw")
+    if list(groups) != GROUPS:
+        fail(f"{folder / 'groups.tsv'} holds the groups {list(groups)}, not {GROUPS}")
+    columns = ["unit"] + [f"{group.replace(' ', '_')}_mw" for group in GROUPS] + ["total_mw"]
+    units = {}
+    for line, row in read_rows(folder / "units.tsv", columns):
+        units[row["unit"]] = {group: number(row[column], folder / "units.tsv", line, column)
+                              for group, column in zip(GROUPS, columns[1:])}
+    if list(units) != UNIT_NAMES:
+        fail(f"{folder / 'units.tsv'} holds other units than {UNIT_NAMES}")
+    return record, window, groups, units
+
+
+def compare(arguments):
+    old_record, old_window, old_groups, old_units = read_summary(arguments.old)
+    new_record, new_window, new_groups, new_units = read_summary(arguments.new)
+    if old_window != new_window:
+        fail(f"the windows differ: {old_window!r} and {new_window!r}")
+
+    lines = [f"old: {line}" for line in old_record] + [f"new: {line}" for line in new_record] + [""]
+    cell_groups = [group for group in GROUPS if group != "macros"]
+    rows = []
+    for group in GROUPS:
+        old, new = old_groups[group], new_groups[group]
+        rows.append((group, [old, new, new - old, 100 * (new - old) / old if old else 0.0]))
+    old_cells = sum(old_groups[group] for group in cell_groups)
+    new_cells = sum(new_groups[group] for group in cell_groups)
+    rows.append(("standard cells", [old_cells, new_cells, new_cells - old_cells,
+                                    100 * (new_cells - old_cells) / old_cells if old_cells else 0.0]))
+    lines += table_text("group (mW)", rows, ["old", "new", "change", "%"]) + [""]
+
+    short = {"clock tree": "clock", "register clock pins": "reg clk", "register data": "reg data",
+             "combinational": "comb", "leakage": "leakage"}
+    rows = []
+    for unit in UNIT_NAMES:
+        old = sum(old_units[unit][group] for group in cell_groups)
+        new = sum(new_units[unit][group] for group in cell_groups)
+        rows.append((unit, [old, new, new - old] + [new_units[unit][group] - old_units[unit][group]
+                                                     for group in cell_groups]))
+    columns = ["old", "new", "change"] + [f"{short[group]} chg" for group in cell_groups]
+    lines += table_text("standard cells (mW)", rows, columns)
+    lines.append(f"standard cells: new {new_cells:.3f} mW, {new_cells / old_cells:.4f} of the old {old_cells:.3f} mW")
+
+    text = "\n".join(lines) + "\n"
+    if arguments.out:
+        Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
+        Path(arguments.out).write_text(text)
+    print(text, end="")
+
+
 def main():
     parser = argparse.ArgumentParser(description="power of a router power run by group, unit and register group")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -359,16 +434,23 @@ def main():
     one.add_argument("--report", help="sign-off's report.json, whose figures are set beside the table's")
     one.add_argument("--name", required=True)
     one.add_argument("--final", required=True, help="the layout's folder, for the record")
-    one.add_argument("--sim-log", help="the simulation log that gives the window of a dumped run")
+    one.add_argument("--sim-log", help="the log that gives the window of a dumped run")
+    one.add_argument("--run-log", help="the router run's log, whose parasitics and activity lines are kept")
     one.add_argument("--least-cycles", type=int, default=1000)
     one.add_argument("--out", required=True)
     many = commands.add_parser("registers", help="clock and output activity of each register group")
     many.add_argument("--run", action="append", required=True, help="NAME=DIR of a run, the first sets the order")
     many.add_argument("--top", type=int, default=25)
     many.add_argument("--out", required=True, help="the table; the text goes beside it as .txt")
+    two = commands.add_parser("compare", help="standard cells of two summaries by group and unit")
+    two.add_argument("--old", required=True, help="the folder of the old summary")
+    two.add_argument("--new", required=True, help="the folder of the new summary")
+    two.add_argument("--out", help="the table, as text")
     arguments = parser.parse_args()
     if arguments.command == "summary":
         summary(arguments)
+    elif arguments.command == "compare":
+        compare(arguments)
     else:
         registers(arguments)
 

@@ -1,4 +1,4 @@
-foreach name {POWER_DB POWER_SPEF POWER_SDC POWER_DIR} {
+foreach name {POWER_DB POWER_SDC POWER_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL $name is not set"
         exit 2
@@ -10,7 +10,8 @@ if {($activity_file eq "") == ($vcd_file eq "")} {
     puts "FAIL give exactly one of POWER_ACTIVITY and POWER_VCD"
     exit 2
 }
-foreach file [list $::env(POWER_DB) $::env(POWER_SPEF) $::env(POWER_SDC) {*}$activity_file {*}$vcd_file] {
+set spef_file [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
+foreach file [list $::env(POWER_DB) {*}$spef_file $::env(POWER_SDC) {*}$activity_file {*}$vcd_file] {
     if {![file exists $file]} {
         puts "FAIL no file $file"
         exit 2
@@ -34,7 +35,19 @@ while {[gets $in line] >= 0} {
 close $in
 close $out
 read_sdc $work/power.sdc
-read_spef $::env(POWER_SPEF)
+
+# without parasitics the database is one after the tree, estimated as the
+# tree stage estimates it
+if {$spef_file ne ""} {
+    read_spef $spef_file
+    puts "parasitics: $spef_file"
+} else {
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    puts "parasitics: estimated from the placement"
+}
 
 # activity of every pin
 set leaf_pins [get_pins -hierarchical *]
@@ -81,6 +94,13 @@ if {![regexp {unannotated\s+(\d+)} $annotation -> unannotated]} {
 }
 set pin_count [llength $leaf_pins]
 puts [format "activity: %d of %d pins without an annotation" $unannotated $pin_count]
+if {$vcd_file ne ""} {
+    if {![regexp {(?n)^vcd\s+(\d+)} $annotation -> annotated]} {
+        puts "FAIL the activity annotation gives no count of pins annotated from the dump"
+        exit 1
+    }
+    puts "activity: $annotated pins annotated from $vcd_file"
+}
 if {$unannotated > 0.01 * $pin_count} {
     puts "FAIL $unannotated of $pin_count pins have no activity from the run"
     exit 1
