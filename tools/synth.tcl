@@ -86,11 +86,16 @@ set_layout_estimate -figures {latency 0 latency_growth 0}
 
 # inferred clock gates
 # only where a release's settings ask for them; the settings file holds a dict clock_gating
-# with the gate cell, the fewest and most register bits a gate and the registers that keep their clock
+# with the gate cell, the fewest and most register bits a gate, the registers that keep their clock
+# and whether registers behind the RTL's own gates may get a second gate (behind_gates, 0 if not given)
 if {[dict exists $options -gating]} {
     source [dict get $options -gating]
+    set gating_options {}
+    if {![dict exists $clock_gating behind_gates] || ![dict get $clock_gating behind_gates]} {
+        lappend gating_options -not_behind_gates
+    }
     set_clock_gating -cells [dict get $clock_gating cell] -min_bits [dict get $clock_gating min_bits] \
-        -max_bits [dict get $clock_gating max_bits] -not_behind_gates -except [dict get $clock_gating except]
+        -max_bits [dict get $clock_gating max_bits] {*}$gating_options -except [dict get $clock_gating except]
 }
 
 # build
