@@ -229,7 +229,8 @@ step d32_macros make d32-macros
 step d32_port_leaves make d32-port-leaves
 step d32_gating "${d32_in_copy[@]}" check-gating
 step d32_gating_final "${d32_in_copy[@]}" check-gating-final
-step d32_gating_refuses_bad "${d32_in_copy[@]}" check-gating-bad
+# a late clock at a bank gate, which moves no register and so not the port reference
+step d32_gating_refuses_bad "${d32_in_copy[@]}" check-gating-bad 'GATING_BAD_GATE=g_element_bank[3].u_bank_port/u_clock_gate/u_icg'
 step d31_power_idle make power-idle POWER_RELEASE=r31
 step d32_power_idle make power-idle POWER_RELEASE=r32
 step d32_power_idle_check make check-power-idle
