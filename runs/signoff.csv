@@ -127,3 +127,22 @@ dpc_cluster_r31,setup_slack_ns,0.01468
 dpc_cluster_r31,synth_cells,48172
 dpc_cluster_r31,timed_endpoints,29736
 dpc_cluster_r31,wire_length_um,468592
+dpc_cluster_r32,bench_lanes,4
+dpc_cluster_r32,bench_products_per_cycle,32
+dpc_cluster_r32,bench_workload_end_ns,4338.43
+dpc_cluster_r32,bench_workload_start_ns,1775.87
+dpc_cluster_r32,cell_area_um2,7312.03
+dpc_cluster_r32,core_area_um2,13478.8
+dpc_cluster_r32,die_area_um2,21408.5
+dpc_cluster_r32,die_aspect,1.4
+dpc_cluster_r32,excepted_endpoints,374
+dpc_cluster_r32,exceptions,10
+dpc_cluster_r32,hold_slack_ns,0.009967
+dpc_cluster_r32,lane_products_per_cycle,8
+dpc_cluster_r32,max_delays_ns,0.909
+dpc_cluster_r32,period_ns,0.909
+dpc_cluster_r32,power_mw,60.6485
+dpc_cluster_r32,setup_slack_ns,0.012893
+dpc_cluster_r32,synth_cells,44820
+dpc_cluster_r32,timed_endpoints,30104
+dpc_cluster_r32,wire_length_um,458507

@@ -81,7 +81,8 @@ ir-share:
 IR_RELEASE_BUILD ?= $(BUILD)
 IR_SHARE_RELEASES = 1.0=$(IR_RELEASE_BUILD)/ir_virus 1.1=$(IR_RELEASE_BUILD)/release11/ir_virus \
 	1.2=$(IR_RELEASE_BUILD)/release12/ir_virus 1.3=$(IR_RELEASE_BUILD)/release13/ir_virus \
-	2.0=$(IR_RELEASE_BUILD)/release20/src/build/ir_virus 3.0=$(IR_RELEASE_BUILD)/release30/src/build/ir_virus
+	2.0=$(IR_RELEASE_BUILD)/release20/src/build/ir_virus 3.0=$(IR_RELEASE_BUILD)/release30/src/build/ir_virus \
+	3.1=$(IR_RELEASE_BUILD)/release31/src/build/ir_virus 3.2=$(IR_RELEASE_BUILD)/release32/src/build/ir_virus_gated
 
 ir-share-releases:
 	@python3 scripts/ir_share.py $(addprefix --run ,$(IR_SHARE_RELEASES)) $(IR_SHARE_BARS)

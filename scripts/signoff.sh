@@ -218,6 +218,7 @@ step d32_equiv make d32-equiv
 step d32_spare_distance "${d32_in_copy[@]}" check-spares
 step d32_spare_distance_refuses_bad "${d32_in_copy[@]}" check-spares-bad
 step d32_views make d32-check-views
+step d32_views_refuse_bad "${d32_in_copy[@]}" check-views-bad
 step d32_skew "${d32_in_copy[@]}" check-skew SKEW_DB=build/final/dpc_cluster.odb SKEW_SPEF=build/final/dpc_cluster.spef
 step d32_slvt "${d32_in_copy[@]}" check-slvt SLVT_DESIGN=build/final/dpc_cluster.v
 step d32_scan_shift "${d32_in_copy[@]}" scan-shift SCAN_NETLIST=build/final/dpc_cluster.v SCAN_SPARE_PREFIX=spare_

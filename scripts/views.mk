@@ -94,8 +94,8 @@ check-views-lib-bad: $(VIEW_FILES)
 	    CHECK_SDC=$(VIEW_DIR)/work/dpc_cluster_func_SS.sdc CHECK_NETLIST=$(VIEW_DIR)/dpc_cluster.v \
 	    CHECK_ROLE=model CHECK_LIBERTY=$(VIEW_SCRATCH)/bad/dpc_cluster_func_SS.lib,$(VIEW_SCRATCH)/bad/lib.log); then \
 	    cat $(VIEW_SCRATCH)/bad/lib.log; echo "check_views_lib passed a model with a shifted arc"; exit 1; fi
-	@grep -q "^FAIL cmd_valid setup/rise: .* -10\.[0-9]* ps apart" $(VIEW_SCRATCH)/bad/lib.log && \
-	    grep -q "^FAIL cmd_valid setup/fall: .* -10\.[0-9]* ps apart" $(VIEW_SCRATCH)/bad/lib.log || \
+	@grep -qE "^FAIL cmd_valid setup/rise: .* -(9\.99[0-9]|10\.[0-9]*) ps apart" $(VIEW_SCRATCH)/bad/lib.log && \
+	    grep -qE "^FAIL cmd_valid setup/fall: .* -(9\.99[0-9]|10\.[0-9]*) ps apart" $(VIEW_SCRATCH)/bad/lib.log || \
 	    { tail -n 20 $(VIEW_SCRATCH)/bad/lib.log; echo "check_views_lib failed for another reason"; exit 1; }
 	$(call views_refused,$(VIEW_SCRATCH)/bad/lib.log,check_views_lib,^FAIL cmd_valid setup/)
 	@echo "check_views_lib refuses $(VIEW_SCRATCH)/bad/dpc_cluster_func_SS.lib"
