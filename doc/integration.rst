@@ -578,8 +578,8 @@ each pad change; ``signoff/dpc_cluster_r31.bumps.toml`` gives them.
 The chip's grid and package add about the same drop at every point of the tile, so each release
 leaves the chip the share c = min(3% - worst drop, 3% - macro bound's top, 2% - worst clock cell)
 of the 3% budget on each rail, all at 1.25 times the power virus (``make ir-share-releases`` and
-``make ir-share`` in run R32). The chip's own drop at any point of the tile must stay
-within c.
+``make ir-share`` in run R32; 3.2 at its gated load in run R35). The chip's own drop at any
+point of the tile must stay within c.
 
 =======  =============  ===========  ==========================
 release  c, VDD         c, VSS       set by (VDD, VSS)
@@ -591,6 +591,7 @@ release  c, VDD         c, VSS       set by (VDD, VSS)
 2.0      0.13           0.52         macro bound, clock cells
 3.0      none (-0.43)   0.37         macro bound, clock cells
 3.1      0.85           0.83         macro bound, clock cells
+3.2      0.87           0.82         macro bound, clock cells
 =======  =============  ===========  ==========================
 
 The clock reference arrivals that the 3.1 SDCs use (ps):
@@ -605,6 +606,62 @@ TT      reg_clk     183.048             211.043
 FF      core_clk    140.912             164.524
 FF      reg_clk     134.710             154.668
 ======  ==========  ==================  ==================
+
+Release 3.2, power recovery
+---------------------------
+
+Release 3.2 replaces 3.1 as the netlist of the dense chip. It is the RTL of 3.0 at revision 6
+(``0xD9C0_0406`` with four lanes), in which the result words and the response queue have no
+reset, laid out again in the 3.1 tile with clock gates inferred in front of the idle register
+groups. It shares no mask with 3.1. ``make d32-views`` writes the same set of views as ``make
+views`` to ``build/release32/src/build/views``, and ``make d32-check-views`` reads them back; every
+model arc of 3.2 lies within 1.6 ps of flat timing.
+
+For the chip nothing moves. The outline, the keep-out, every pin's edge, place, layer and shape,
+the macro row, the grid and the bump array are those of 3.1, and the feed points of
+``signoff/dpc_cluster_r31.bumps.toml`` serve 3.2 unchanged. Sign-off's frozen check holds the
+ports, pins, pin order and outline to the 3.1 final DEF, and ``make d32-macros`` holds the macros
+and keep-out to their 3.1 places. Function at the ports is that of 3.1; only the ID revision
+differs.
+
+Power for the chip's budget, each cluster at TT (run R35):
+
+==================================  ========  ========  ==========================
+case                                3.1       3.2       1,024 clusters, 3.2
+==================================  ========  ========  ==========================
+bench's workload, total             64.7 mW   60.6 mW   62.1 W
+  of it, standard cells             30.3 mW   26.5 mW
+idle, both clocks running, total    9.9 mW    5.6 mW    5.7 W
+  of it, standard cells             8.6 mW    4.3 mW
+==================================  ========  ========  ==========================
+
+The idle case holds both resets released, ``scan_en`` and ``test_mode`` at 0 and no command, on
+the final netlist and parasitics; its macro power is their leakage alone.
+
+- IR drop. Gating does not lower the power virus: the IR load of 3.2 takes every net behind a
+  clock gate at ``core_clk``'s own rate. At 1.25 times that load the block's own drop is 1.59%
+  on VDD and 1.21% on VSS, the macro bound reaches 2.13% and 1.69%, and the worst clock cells
+  drop 1.07% and 1.18%, so the share left to the chip is 0.87 point on VDD and 0.82 on VSS.
+- Timing. Sign-off's worst setup slack at SS is +12.9 ps and its worst hold slack at FF +10.0 ps
+  in both modes. Skew at SS is 23.4 ps (38.0 ps in 3.1).
+- Scan. The eight chains keep their ports and lengths. Every gate takes ``scan_en`` at its test
+  enable, so every register shifts in scan.
+
+The clock reference arrivals that the 3.2 SDCs use (ps):
+
+======  ==========  ==================  ==================
+corner  clock       early arrival (ps)  late arrival (ps)
+======  ==========  ==================  ==================
+SS      core_clk    297.193             348.453
+SS      reg_clk     293.213             338.146
+TT      core_clk    215.926             253.046
+TT      reg_clk     201.451             231.425
+FF      core_clk    169.612             197.965
+FF      reg_clk     148.422             169.868
+======  ==========  ==================  ==================
+
+The tree of 3.2 is about 45 ps deeper than 3.1's at SS, so a chip that balances its own clock
+against the block must use these arrivals, not 3.1's.
 
 Pins
 ----

@@ -9,6 +9,74 @@ names the run that made it, and "Runs" lists the record of each run. The SRAM ma
 typical-only models, so every figure that rests on them (timing through a macro, macro power, IR
 drop, the hand-off timing models where a path meets a macro) is an estimate.
 
+Release 3.2
+-----------
+
+Release 3.2 is the dense tile of 3.1 with the clocks of idle register groups gated, in the same
+tile, grid and bumps, and it replaces 3.1 as the dense chip's netlist. Its standard cells draw
+26.5 mW on the bench's workload (3.1: 30.3 mW) and 4.3 mW idle (8.6 mW), its IR share left to the
+chip at the gated load is 0.87 and 0.82 point, and sign-off's hold at FF is +10.0 ps
+(``doc/dense_power_layout.png``, drawn by ``make doc/dense_power_layout.png``). The workload
+figure misses the bar of 85% of 3.1 (below). The integration notes, section "Release 3.2, power
+recovery", give what the chip sees.
+
+Changes
+~~~~~~~
+
+The sources of 3.2 are the patches in ``dense/power/``, applied to a copy of the 3.1 copy in
+``build/release32/src``, whose own make lays it out (``make d32-layout``, ``d32-views``,
+``d32-check-views``, ``d32-equiv``, ``d32-pins``). ``dense/power/power.mk`` holds the targets.
+These are the changes from 3.1:
+
+- RTL revision 0x06 (``rtl/dpc_result.sv``, ``rtl/dpc_seq.sv``, ``rtl/dpc_regs.sv``, and the
+  model's revision). The result words and the response queue have no reset, since no word is read
+  before it is written, so that synthesis can gate their writes; with a synchronous reset from the
+  unreset synchronizer it kept their enable multiplexers (run R34).
+- Clock gating at synthesis (``flow/clock_gating.tcl``, the copy's Makefile). 196 gates of
+  ``ICGx1_ASAP7_75t_R`` for 2,744 register bits, at least 8 and at most 16 bits a gate, with a
+  100 ps enable margin. The synchronizers, the register port's crossing flops, the register file,
+  the two-rail checkers and the fill entry registers keep their clocks. The equivalence proof
+  reads the gates' hints.
+- Layout (``flow/place.tcl``, ``flow/cts.tcl``). The gates' test enables go on ``scan_en``. The
+  tree stage splits gate groups that span over 25 um with copies of the gate (54), places every
+  gate at its registers, sizes the late gates and builds the tree with a 20 ps skew bound.
+- Views (``flow/views.tcl``). The shift-mode models hold the scan flops' own SE pins at 1, so that
+  a flop with a tied D takes the SI setup arc of that D.
+- Specification and review table (``dense/power/03_documents.patch``): the section "Power
+  recovery (release 3.2)" gives the targets, the gating rule and its margin; the review table
+  holds PR-1 to PR-5 with the run or test that shows each.
+- Sign-off configuration ``signoff/dpc_cluster_r32.toml``, with the locked limits of the dense
+  tile, the feed points of 3.1, a ``[frozen]`` table from the 3.1 final DEF that keeps the ports,
+  pins, pin order and outline, and the faults of 3.1 planted on the copy.
+- Own checks, each with a bar and a refusal of a bad input: the standard cells' workload and idle
+  power against 3.1 (``make check-power-workload``, ``check-power-idle``), every gate's enable at
+  SS and FF after the tree and on the final database (``make check-gating``,
+  ``check-gating-final``), and the IR load with the gated clock nets at the root's rate (``make
+  gated-power``, ``ir-virus-gated``, ``ir-share-gated``, ``check-clock-drop-gated``). The power
+  breakdown (``make power-breakdown``) and the workload estimate of a layout
+  (``make power-estimate``) serve the records.
+
+Figures
+~~~~~~~
+
+The table of ``runs/r27_power.rst`` gives the final figures against 3.1 (run R35). In brief:
+sign-off's worst setup +12.9 ps and hold +10.0 ps, 60.6 mW at the workload of which 26.5 mW
+standard cells, 4.3 mW of standard cells idle, 264 clock gates with 79% of the registers behind
+them, IR at the gated load 1.59% on VDD and 1.21% on VSS, macro bound up to 2.13% and 1.69%,
+clock cells 1.07% and 1.18%, share 0.87 and 0.82 point, skew 23.4 ps at SS, port-register spread
+8.8 ps, SLVT 9.43%, 51,366 cells, 0 gcells over capacity at the bank 2/3 mouth and 11 in the
+band, no overflow.
+
+Open
+~~~~
+
+- The standard cells' workload power is 0.876 of 3.1's against the bar of 0.85. The registers'
+  clock pins fell from 8.7 to about 5.4 mW, but the clock tree above the gates still switches at
+  every edge and the lanes' datapath works throughout the workload. Five settings were tried
+  (run R34). It stands in ``signoff/pending`` as ``power_workload``.
+- The crossbar's operand words and the sequencer's head words (480 bits) keep their enable
+  multiplexers for the same reset rule as the result words; their reset was left in.
+
 Release 3.1
 -----------
 

@@ -1,5 +1,5 @@
-Power of release 3.1 by group and unit, and the idle run
-========================================================
+R33: power of release 3.1 by group and unit, and the idle run
+=============================================================
 
 Release 3.2 is to recover standard-cell power by clock gating. Its targets are measured on
 standard cells alone, as sign-off's ``power_mw`` less ``macro_power_mw`` in the workload window
@@ -167,6 +167,6 @@ make power-idle            7.7
 make power-breakdown       18.7
 =========================  ========
 
-Release 3.2 was not run, so neither check has judged it. The idle run sees no edge at a gated
+The checks judged 3.2 in runs R35 and R36 (``runs/r27_power.rst``). The idle run sees no edge at a gated
 register, and the lanes' gates are open through the workload window, so the workload figures do
 not show what finer gating inside the lanes would save.

@@ -1,5 +1,5 @@
-Workload power of a layout before sign-off
-==========================================
+R33: workload power of a layout before sign-off
+===============================================
 
 Release 3.2 compares its clock-gating settings after the clock tree by their power on the
 workload's activity. Sign-off measures that power on its own simulation of the flat netlist,

@@ -41,6 +41,9 @@ R29  r22_margins_trial.rst    IR on 3.0      +24.8       0         +0.4         
 R30  r22_margins_trial.rst    routed         -39.2       -0.36     +6.6          0         0    7,126
 R31  r23_margins.rst          sign-off       +14.7       0         +10.6         0         0    7,441
 R32  r23_margins.rst          sign-off       +14.7       0         +10.6         0         0    7,441
+R33  r24_power_breakdown.rst  power on 3.1   +14.7       0         +10.6         0         0    7,441
+R34  r26_power_trial.rst      routed         +9.6        0         +9.9          0         0    7,332
+R35  r27_power.rst            sign-off       +12.9       0         +10.0         0         0    7,312
 ===  =======================  =============  ==========  ========  ============  ========  ===  ==========
 
 R01 gives the synthesis tool's own estimate of the layout with ideal clocks. R03 and R04 rest on
@@ -81,4 +84,8 @@ its cells and sign-off power, so its timing is that of R28. R30 is the placement
 grids on the 3.0 floorplan; its row gives the kept grid, with the placed WNS and TNS, the routed
 hold at FF and the placed cell area of 3.0's trial. R31 is release 3.1 built and signed off in the
 development folder; its WNS and hold are sign-off's worst. R32 is release 3.1 with releases 1.0
-to 3.0 beside it, built from a fresh clone.
+to 3.0 beside it, built from a fresh clone. R33 split 3.1's sign-off power by group, unit and
+register group, ran the idle simulation and validated the workload estimate on 3.1's layouts
+(``r24_power_breakdown.rst``, ``r25_power_estimate.rst``); its row repeats 3.1's figures. R34 is
+the gating trial; its row gives the kept setting routed. R35 is release 3.2 built and signed off
+in the development folder.
