@@ -17,7 +17,8 @@ tile, grid and bumps, and it replaces 3.1 as the dense chip's netlist. Its stand
 26.5 mW on the bench's workload (3.1: 30.3 mW) and 4.3 mW idle (8.6 mW), its IR share left to the
 chip at the gated load is 0.87 and 0.82 point, and sign-off's hold at FF is +10.0 ps
 (``doc/dense_power_layout.png``, drawn by ``make doc/dense_power_layout.png``). The workload
-figure misses the bar of 85% of 3.1 (below). The integration notes, section "Release 3.2, power
+figure misses the bar of 85% of 3.1 (below). The IR maps of 3.2 at the gated load are
+``doc/dense_power_ir_vdd.png`` and ``doc/dense_power_ir_vss.png``, drawn in run R36. The integration notes, section "Release 3.2, power
 recovery", give what the chip sees.
 
 Changes
@@ -66,6 +67,19 @@ them, IR at the gated load 1.59% on VDD and 1.21% on VSS, macro bound up to 2.13
 clock cells 1.07% and 1.18%, share 0.87 and 0.82 point, skew 23.4 ps at SS, port-register spread
 8.8 ps, SLVT 9.43%, 51,366 cells, 0 gcells over capacity at the bank 2/3 mouth and 11 in the
 band, no overflow.
+
+Release run
+~~~~~~~~~~~
+
+Release 3.2 is built from commit ``1db57ab``. ``SIGNOFF_FLAGS=--release make signoff`` from a
+fresh clone with an empty build folder and 4 threads (run R36, 124.3 minutes) built 1.0 to 3.2 and
+gave SIGNOFF PASS for all eight configurations, ``dpc_cluster_r32`` with 30 passed. Of the
+project-check steps 178 passed and two failed, both listed in ``signoff/pending``: the views check
+of 3.1 on the shift model's ``rsp_ready`` arc, and the workload power of 3.2 (below). The final
+DEFs of 1.0 to 3.1 are byte for byte as released, and that of 3.2 (sha256 ``a077c866``) gave the
+figures of the development run R35. CI passed on a clean clone of ``1db57ab`` (36 passed, 23.6
+minutes, beside the release run). Commits after ``1db57ab`` touch only the README, the documents
+in ``doc/`` and ``runs/``.
 
 Open
 ~~~~

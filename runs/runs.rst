@@ -44,6 +44,7 @@ R32  r23_margins.rst          sign-off       +14.7       0         +10.6        
 R33  r24_power_breakdown.rst  power on 3.1   +14.7       0         +10.6         0         0    7,441
 R34  r26_power_trial.rst      routed         +9.6        0         +9.9          0         0    7,332
 R35  r27_power.rst            sign-off       +12.9       0         +10.0         0         0    7,312
+R36  r27_power.rst            sign-off       +12.9       0         +10.0         0         0    7,312
 ===  =======================  =============  ==========  ========  ============  ========  ===  ==========
 
 R01 gives the synthesis tool's own estimate of the layout with ideal clocks. R03 and R04 rest on
@@ -88,4 +89,5 @@ to 3.0 beside it, built from a fresh clone. R33 split 3.1's sign-off power by gr
 register group, ran the idle simulation and validated the workload estimate on 3.1's layouts
 (``r24_power_breakdown.rst``, ``r25_power_estimate.rst``); its row repeats 3.1's figures. R34 is
 the gating trial; its row gives the kept setting routed. R35 is release 3.2 built and signed off
-in the development folder.
+in the development folder. R36 is release 3.2 with releases 1.0 to 3.1 beside it, built from a
+fresh clone.
