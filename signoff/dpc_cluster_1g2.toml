@@ -50,7 +50,7 @@ reason = "written in core_clk before the acknowledge toggle flips, and taken in 
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each raw reset enters its own domain through the two stages of dpc_reset_sync, and core_rst_n also through the two stages of dpc_stream_reset beside the stream ports"
+reason = "each raw reset enters its own domain through the two stages of dpc_reset_sync, and core_rst_n also through the two stages of dpc_stream_reset beside the stream ports; the core reset is the AND of the two synchronizers' outputs, which may take the pin an edge apart, so the stream gates close no later than the engines enter reset (the core_reset run holds the stream synchronizer an edge late in the checkers' run)"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -102,3 +102,16 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/grade_busy_clear_lost.patch"
 fails = "bench"
+
+# the drain's starvation guard before its mend; the hazards run holds DOT responses beside a
+# FILL and a DRAIN that share a bank to a bound on their spacing
+[[fault]]
+patch = "tests/faults/grade_guard_counts_fill.patch"
+fails = "bench:run/test=hazards"
+
+# the core reset before its mend, which did not wait for the stream gates' synchronizer; only
+# the checkers' run holds that synchronizer an edge late, so the fault is judged on it
+[[fault]]
+patch = "tests/faults/grade_stream_gates_late.patch"
+command = 'make -C build/release20/src sim-checkers CHECKER_SIM_DIR=build/fault_sim || { grep -h "BENCH FAIL" build/release20/src/build/fault_sim/test=core_reset.log; false; }'
+says = "stream gate open in the core reset"

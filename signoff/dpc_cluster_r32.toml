@@ -103,3 +103,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/r32_busy_clear_lost.patch"
 fails = "bench"
+
+# the drain's starvation guard before its mend; the hazards run holds DOT responses beside a
+# FILL and a DRAIN that share a bank to a bound on their spacing
+[[fault]]
+patch = "tests/faults/r32_guard_counts_fill.patch"
+fails = "bench:run/test=hazards"
