@@ -726,8 +726,9 @@ never ends.
 At a core reset the block drops every command that it has not answered, so
 the command link partner should be reset with ``core_rst_n`` as well. The
 register port requester should be reset with ``reg_rst_n``, or present again
-a request that a reg reset has dropped. With ``test_mode`` at 1 the reset pins
-act directly, without the synchronizers.
+a request that a reg reset has dropped. With ``test_mode`` at 1 each reset pin
+asserts its reset directly, so that scan controls it, and the release passes
+the synchronizer as in function mode.
 
 In function mode the block bounds the wire from each reset pin to its first
 synchronizer stage by one ``core_clk`` period (909 ps) without the clock
@@ -859,7 +860,8 @@ CONTROL bit 0 and read from BIST_RESULT through the register port.
      - ``core_clk`` output, 3.0 ns; its model arc is from ``reg_clk``
    * - resets
      - through the synchronizers
-     - act directly, timed as data inputs
+     - assert directly, release through the synchronizers, timed as data
+       inputs
    * - views
      - ``dpc_cluster_func_{SS,TT,FF}.lib`` and ``.sdc``
      - ``dpc_cluster_shift_{SS,FF}.lib`` and ``.sdc``
