@@ -21,20 +21,20 @@ dpc_cluster_1g2,bench_lanes,4
 dpc_cluster_1g2,bench_products_per_cycle,32
 dpc_cluster_1g2,bench_workload_end_ns,3984.43
 dpc_cluster_1g2,bench_workload_start_ns,1635.89
-dpc_cluster_1g2,cell_area_um2,7503.79
+dpc_cluster_1g2,cell_area_um2,7529.61
 dpc_cluster_1g2,core_area_um2,16262.5
 dpc_cluster_1g2,die_area_um2,24805.6
 dpc_cluster_1g2,excepted_endpoints,378
 dpc_cluster_1g2,exceptions,10
-dpc_cluster_1g2,hold_slack_ns,0.007766
+dpc_cluster_1g2,hold_slack_ns,0.00668
 dpc_cluster_1g2,lane_products_per_cycle,8
 dpc_cluster_1g2,max_delays_ns,0.833
 dpc_cluster_1g2,period_ns,0.833
-dpc_cluster_1g2,power_mw,70.9985
-dpc_cluster_1g2,setup_slack_ns,0.019008
-dpc_cluster_1g2,synth_cells,48280
+dpc_cluster_1g2,power_mw,71.0183
+dpc_cluster_1g2,setup_slack_ns,0.015426
+dpc_cluster_1g2,synth_cells,48301
 dpc_cluster_1g2,timed_endpoints,29809
-dpc_cluster_1g2,wire_length_um,529490
+dpc_cluster_1g2,wire_length_um,517636
 dpc_cluster_dense,bench_lanes,4
 dpc_cluster_dense,bench_products_per_cycle,32
 dpc_cluster_dense,bench_workload_end_ns,4338.43
@@ -131,18 +131,18 @@ dpc_cluster_r32,bench_lanes,4
 dpc_cluster_r32,bench_products_per_cycle,32
 dpc_cluster_r32,bench_workload_end_ns,4338.43
 dpc_cluster_r32,bench_workload_start_ns,1775.87
-dpc_cluster_r32,cell_area_um2,7312.03
+dpc_cluster_r32,cell_area_um2,7285.76
 dpc_cluster_r32,core_area_um2,13478.8
 dpc_cluster_r32,die_area_um2,21408.5
 dpc_cluster_r32,die_aspect,1.4
 dpc_cluster_r32,excepted_endpoints,374
 dpc_cluster_r32,exceptions,10
-dpc_cluster_r32,hold_slack_ns,0.009967
+dpc_cluster_r32,hold_slack_ns,0.010681
 dpc_cluster_r32,lane_products_per_cycle,8
 dpc_cluster_r32,max_delays_ns,0.909
 dpc_cluster_r32,period_ns,0.909
-dpc_cluster_r32,power_mw,60.6485
-dpc_cluster_r32,setup_slack_ns,0.012893
-dpc_cluster_r32,synth_cells,44820
-dpc_cluster_r32,timed_endpoints,30104
-dpc_cluster_r32,wire_length_um,458507
+dpc_cluster_r32,power_mw,60.7889
+dpc_cluster_r32,setup_slack_ns,0.011957
+dpc_cluster_r32,synth_cells,44674
+dpc_cluster_r32,timed_endpoints,30162
+dpc_cluster_r32,wire_length_um,467637
