@@ -45,6 +45,8 @@ R33  r24_power_breakdown.rst  power on 3.1   +14.7       0         +10.6        
 R34  r26_power_trial.rst      routed         +9.6        0         +9.9          0         0    7,332
 R35  r27_power.rst            sign-off       +12.9       0         +10.0         0         0    7,312
 R36  r27_power.rst            sign-off       +12.9       0         +10.0         0         0    7,312
+R37  r28_mends.rst            sign-off       +12.0       0         +10.7         0         0    7,286
+R38  r28_mends.rst            sign-off       +12.0       0         +10.7         0         0    7,286
 ===  =======================  =============  ==========  ========  ============  ========  ===  ==========
 
 R01 gives the synthesis tool's own estimate of the layout with ideal clocks. R03 and R04 rest on
@@ -90,4 +92,7 @@ register group, ran the idle simulation and validated the workload estimate on 3
 (``r24_power_breakdown.rst``, ``r25_power_estimate.rst``); its row repeats 3.1's figures. R34 is
 the gating trial; its row gives the kept setting routed. R35 is release 3.2 built and signed off
 in the development folder. R36 is release 3.2 with releases 1.0 to 3.1 beside it, built from a
-fresh clone.
+fresh clone. R37 is releases 3.2 and 2.0 laid out again from their mended RTL and signed
+off in the development folder, with three layouts for the band's congestion; its row gives 3.2,
+and 2.0 reached setup +15.4 ps at SS and hold +6.7 ps at FF on 7,530 um2. R38 is R37's releases
+with 1.0 to 3.1 beside them, built from a fresh clone.
