@@ -412,8 +412,8 @@ function mode at SS, TT and FF and shift mode at SS and FF. The SDCs and
 models are at 833 ps on ``core_clk``, with the same uncertainty, derates,
 port delays, loads and driving cell as those of the 1.1 GHz part. ``make
 g20-check-views`` reads them back as ``make check-views`` does. On the layout
-of run R24 the SDCs gave the flow's worst setup and hold slack in every case,
-and the models held every figure of flat timing within 1.75 ps (2,152 figures
+of run R37 the SDCs gave the flow's worst setup and hold slack in every case,
+and the models held every figure of flat timing within 3.3 ps (2,152 figures
 of each function model and 2,304 of each shift model). The shift models are
 written with ``scan_en`` free rather than held at 1: with it held, the model
 writer gave ``fill_tlast`` setup and hold checks 5.2 and 6.6 ps worse than any
@@ -435,20 +435,20 @@ What the chip changes for the 1.2 GHz part:
   In function mode each reset pin is bounded by one ``core_clk`` period,
   833 ps, to its first synchronizer stage.
 - Power and IR drop: the workload draws 71.0 mW at TT (sign-off's power check
-  of run R24, against 62.7 mW for 1.3), so the power-virus load for IR is
-  88.75 mW. At that load the block's own drop is 15.9 mV (2.27%) on VDD and
+  of run R37, against 62.7 mW for 1.3), so the power-virus load for IR is
+  88.77 mW. At that load the block's own drop is 15.9 mV (2.27%) on VDD and
   13.9 mV (1.99%) on VSS, which leaves the chip 0.73 and 1.01 points of the
-  3% budget (1.3: 1.03 and 1.16). The worst clock cells drop 1.62% (VDD) and
-  1.48% (VSS), within the 2% for clock cells, so the chip's share there is
-  0.38 and 0.52 points. The bump grid is the same. Counted with the macro
-  bound as well, the share is 0.13 points on VDD (section "Release 3.1, the
+  3% budget (1.3: 1.03 and 1.16). The worst clock cells drop 1.55% (VDD) and
+  1.44% (VSS), within the 2% for clock cells, so the chip's share there is
+  0.45 and 0.56 points. The bump grid is the same. Counted with the macro
+  bound as well, the share is 0.12 points on VDD (section "Release 3.1, the
   dense tile's margins").
-- Spares for a metal-only fix: the grade places 41 clusters with 820 spare
+- Spares for a metal-only fix: the grade places 42 clusters with 840 spare
   cells before its clock tree, each cluster with SLVT twins of a NAND2, an
-  AOI22, an AO22 and a buffer (164 SLVT spares), since a fix on a critical
+  AOI22, an AO22 and a buffer (168 SLVT spares), since a fix on a critical
   path at 833 ps can't take an x1 RVT gate. The spares are named ``spare_*``
   and are marked do-not-touch like those of 1.2, and every logic cell lies
-  within 20.28 um of a complete cluster (``make -C build/release20/src
+  within 20.96 um of a complete cluster (``make -C build/release20/src
   check-spares``).
 
 The clock reference arrivals that the 2.0 SDCs use, from the same register
@@ -457,20 +457,22 @@ search as in section "Constraints" (ps):
 ======  ==========  ==================  ==================
 corner  clock       early arrival (ps)  late arrival (ps)
 ======  ==========  ==================  ==================
-SS      core_clk    248.451             294.120
-SS      reg_clk     265.575             307.858
-TT      core_clk    179.168             209.510
-TT      reg_clk     182.261             210.480
-FF      core_clk    139.453             162.889
-FF      reg_clk     134.311             154.436
+SS      core_clk    250.275             296.557
+SS      reg_clk     264.127             306.310
+TT      core_clk    181.459             213.619
+TT      reg_clk     180.995             208.996
+FF      core_clk    143.333             166.295
+FF      reg_clk     133.130             153.058
 ======  ==========  ==================  ==================
 
-At SS the stream inputs thus get ``-max 794.120`` and ``-min 248.451`` on
-``core_clk``, and the stream outputs ``-max 251.549``. The minimum period of
-``core_clk`` in the SS function model is 818.3 ps (899.9 ps for 1.3), and
-sign-off's worst setup slack at SS is +19.0 ps at 833 ps. The interface's
-cycle behaviour at every port is that of 1.3; inside, the stream gates take
-their reset from a synchronizer of their own, and the fill and command check
+At SS the stream inputs thus get ``-max 796.557`` and ``-min 250.275`` on
+``core_clk``, and the stream outputs ``-max 249.725``. The minimum period of
+``core_clk`` in the SS function model is 816.0 ps (899.9 ps for 1.3), and
+sign-off's worst setup slack at SS is +15.4 ps at 833 ps. The interface's
+cycle behaviour at every port is that of 1.3 but for the starvation guard,
+which no longer holds DOTs while only a FILL keeps a DRAIN from its bank;
+inside, the stream gates take their reset from a synchronizer of their own,
+which the core's reset waits for, and the fill and command check
 trees are registered at their second level with the pair still in cycle
 ``t + 1`` ("dpc_cluster specification", section "Fill and drain paths", in
 ``build/release20/src/doc``).
@@ -578,7 +580,7 @@ each pad change; ``signoff/dpc_cluster_r31.bumps.toml`` gives them.
 The chip's grid and package add about the same drop at every point of the tile, so each release
 leaves the chip the share c = min(3% - worst drop, 3% - macro bound's top, 2% - worst clock cell)
 of the 3% budget on each rail, all at 1.25 times the power virus (``make ir-share-releases`` and
-``make ir-share`` in run R32; 3.2 at its gated load in run R35). The chip's own drop at any
+``make ir-share`` in run R38; 3.2 at its gated load). The chip's own drop at any
 point of the tile must stay within c.
 
 =======  =============  ===========  ==========================
@@ -588,10 +590,10 @@ release  c, VDD         c, VSS       set by (VDD, VSS)
 1.1      0.56           0.79         macro bound, clock cells
 1.2      0.56           0.79         macro bound, clock cells
 1.3      0.56           0.79         macro bound, clock cells
-2.0      0.13           0.52         macro bound, clock cells
+2.0      0.12           0.56         macro bound, clock cells
 3.0      none (-0.43)   0.37         macro bound, clock cells
 3.1      0.85           0.83         macro bound, clock cells
-3.2      0.87           0.82         macro bound, clock cells
+3.2      0.86           0.79         macro bound, clock cells
 =======  =============  ===========  ==========================
 
 The clock reference arrivals that the 3.1 SDCs use (ps):
@@ -615,35 +617,36 @@ Release 3.2 replaces 3.1 as the netlist of the dense chip. It is the RTL of 3.0 
 reset, laid out again in the 3.1 tile with clock gates inferred in front of the idle register
 groups. It shares no mask with 3.1. ``make d32-views`` writes the same set of views as ``make
 views`` to ``build/release32/src/build/views``, and ``make d32-check-views`` reads them back; every
-model arc of 3.2 lies within 1.6 ps of flat timing.
+model arc of 3.2 lies within 2.5 ps of flat timing.
 
 For the chip nothing moves. The outline, the keep-out, every pin's edge, place, layer and shape,
 the macro row, the grid and the bump array are those of 3.1, and the feed points of
 ``signoff/dpc_cluster_r31.bumps.toml`` serve 3.2 unchanged. Sign-off's frozen check holds the
 ports, pins, pin order and outline to the 3.1 final DEF, and ``make d32-macros`` holds the macros
-and keep-out to their 3.1 places. Function at the ports is that of 3.1; only the ID revision
-differs.
+and keep-out to their 3.1 places. Function at the ports is that of 3.1 but for the ID revision
+and the starvation guard, which no longer holds DOTs while only a FILL keeps a DRAIN from its
+bank.
 
-Power for the chip's budget, each cluster at TT (run R35):
+Power for the chip's budget, each cluster at TT (run R37):
 
 ==================================  ========  ========  ==========================
 case                                3.1       3.2       1,024 clusters, 3.2
 ==================================  ========  ========  ==========================
-bench's workload, total             64.7 mW   60.6 mW   62.1 W
+bench's workload, total             64.7 mW   60.8 mW   62.2 W
   of it, standard cells             30.3 mW   26.5 mW
-idle, both clocks running, total    9.9 mW    5.6 mW    5.7 W
-  of it, standard cells             8.6 mW    4.3 mW
+idle, both clocks running, total    9.9 mW    5.5 mW    5.6 W
+  of it, standard cells             8.6 mW    4.2 mW
 ==================================  ========  ========  ==========================
 
 The idle case holds both resets released, ``scan_en`` and ``test_mode`` at 0 and no command, on
 the final netlist and parasitics; its macro power is their leakage alone.
 
 - IR drop. Gating does not lower the power virus: the IR load of 3.2 takes every net behind a
-  clock gate at ``core_clk``'s own rate. At 1.25 times that load the block's own drop is 1.59%
-  on VDD and 1.21% on VSS, the macro bound reaches 2.13% and 1.69%, and the worst clock cells
-  drop 1.07% and 1.18%, so the share left to the chip is 0.87 point on VDD and 0.82 on VSS.
-- Timing. Sign-off's worst setup slack at SS is +12.9 ps and its worst hold slack at FF +10.0 ps
-  in both modes. Skew at SS is 23.4 ps (38.0 ps in 3.1).
+  clock gate at ``core_clk``'s own rate. At 1.25 times that load the block's own drop is 1.60%
+  on VDD and 1.21% on VSS, the macro bound reaches 2.14% and 1.70%, and the worst clock cells
+  drop 1.11% and 1.21%, so the share left to the chip is 0.86 point on VDD and 0.79 on VSS.
+- Timing. Sign-off's worst setup slack at SS is +12.0 ps and its worst hold slack at FF +10.7 ps
+  in both modes. Skew at SS is 36.9 ps (38.0 ps in 3.1).
 - Scan. The eight chains keep their ports and lengths. Every gate takes ``scan_en`` at its test
   enable, so every register shifts in scan.
 
@@ -652,15 +655,15 @@ The clock reference arrivals that the 3.2 SDCs use (ps):
 ======  ==========  ==================  ==================
 corner  clock       early arrival (ps)  late arrival (ps)
 ======  ==========  ==================  ==================
-SS      core_clk    297.193             348.453
-SS      reg_clk     293.213             338.146
-TT      core_clk    215.926             253.046
-TT      reg_clk     201.451             231.425
-FF      core_clk    169.612             197.965
-FF      reg_clk     148.422             169.868
+SS      core_clk    271.436             320.477
+SS      reg_clk     290.566             335.250
+TT      core_clk    195.538             230.681
+TT      reg_clk     199.856             229.690
+FF      core_clk    153.295             179.284
+FF      reg_clk     147.323             168.692
 ======  ==========  ==================  ==================
 
-The tree of 3.2 is about 45 ps deeper than 3.1's at SS, so a chip that balances its own clock
+The tree of 3.2 is about 20 ps deeper than 3.1's at SS, so a chip that balances its own clock
 against the block must use these arrivals, not 3.1's.
 
 Pins

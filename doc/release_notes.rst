@@ -13,13 +13,15 @@ Release 3.2
 -----------
 
 Release 3.2 is the dense tile of 3.1 with the clocks of idle register groups gated, in the same
-tile, grid and bumps, and it replaces 3.1 as the dense chip's netlist. Its standard cells draw
-26.5 mW on the bench's workload (3.1: 30.3 mW) and 4.3 mW idle (8.6 mW), its IR share left to the
-chip at the gated load is 0.87 and 0.82 point, and sign-off's hold at FF is +10.0 ps
+tile, grid and bumps, and it replaces 3.1 as the dense chip's netlist. Its drain counts toward the
+starvation guard only the cycles that operand reads and result writes take from it. Its standard
+cells draw 26.5 mW on the bench's workload (3.1: 30.3 mW) and 4.2 mW idle (8.6 mW), its IR share
+left to the chip at the gated load is 0.86 and 0.79 point, and sign-off's hold at FF is +10.7 ps
 (``doc/dense_power_layout.png``, drawn by ``make doc/dense_power_layout.png``). The workload
-figure misses the bar of 85% of 3.1 (below). The IR maps of 3.2 at the gated load are
-``doc/dense_power_ir_vdd.png`` and ``doc/dense_power_ir_vss.png``, drawn in run R36. The integration notes, section "Release 3.2, power
-recovery", give what the chip sees.
+figure misses the bar of 85% of 3.1, and the band over the keep-out its congestion bar (below).
+The IR maps of 3.2 at the gated load are ``doc/dense_power_ir_vdd.png`` and
+``doc/dense_power_ir_vss.png``, drawn in run R38. The integration notes, section "Release 3.2,
+power recovery", give what the chip sees.
 
 Changes
 ~~~~~~~
@@ -46,9 +48,20 @@ These are the changes from 3.1:
 - Specification and review table (``dense/power/03_documents.patch``): the section "Power
   recovery (release 3.2)" gives the targets, the gating rule and its margin; the review table
   holds PR-1 to PR-5 with the run or test that shows each.
+- The drain's starvation guard (``dense/power/04_guard.patch``). The drain takes a mask of the
+  banks that operand reads and result writes take, and counts a cycle toward the guard only when
+  its beat gets no bank and the mask holds one that it asks for. A cycle lost to the FILL neither
+  counts nor restarts the count, so DOTs on other banks keep issuing while a FILL and a DRAIN
+  share a bank (run R37). The hazards run ends with that case and bounds the spacing of the DOT
+  responses.
+- Documents (``dense/power/05_documents.patch``): the guard's counted denials, write after read
+  against a DOT, the revision of each release, the check pairs and ``reg_ack`` at a core reset,
+  commands during a BIST, the parity counters' cycle, test-mode resets, the running sum's
+  truncation and a scale of ``0xFF`` in INT8.
 - Sign-off configuration ``signoff/dpc_cluster_r32.toml``, with the locked limits of the dense
   tile, the feed points of 3.1, a ``[frozen]`` table from the 3.1 final DEF that keeps the ports,
-  pins, pin order and outline, and the faults of 3.1 planted on the copy.
+  pins, pin order and outline, the faults of 3.1 planted on the copy, and the guard before its
+  mend.
 - Own checks, each with a bar and a refusal of a bad input: the standard cells' workload and idle
   power against 3.1 (``make check-power-workload``, ``check-power-idle``), every gate's enable at
   SS and FF after the tree and on the final database (``make check-gating``,
@@ -60,26 +73,27 @@ These are the changes from 3.1:
 Figures
 ~~~~~~~
 
-The table of ``runs/r27_power.rst`` gives the final figures against 3.1 (run R35). In brief:
-sign-off's worst setup +12.9 ps and hold +10.0 ps, 60.6 mW at the workload of which 26.5 mW
-standard cells, 4.3 mW of standard cells idle, 264 clock gates with 79% of the registers behind
-them, IR at the gated load 1.59% on VDD and 1.21% on VSS, macro bound up to 2.13% and 1.69%,
-clock cells 1.07% and 1.18%, share 0.87 and 0.82 point, skew 23.4 ps at SS, port-register spread
-8.8 ps, SLVT 9.43%, 51,366 cells, 0 gcells over capacity at the bank 2/3 mouth and 11 in the
-band, no overflow.
+The tables of ``runs/r27_power.rst`` (against 3.1) and ``runs/r28_mends.rst`` (the layout of the
+mended RTL, run R37) give the final figures. In brief: sign-off's worst setup +12.0 ps and hold
++10.7 ps, 60.8 mW at the workload of which 26.5 mW standard cells, 4.2 mW of standard cells
+idle, 293 clock gates with 79% of the registers behind them, IR at the gated load 1.60% on VDD
+and 1.21% on VSS, macro bound up to 2.14% and 1.70%, clock cells 1.11% and 1.21%, share 0.86 and
+0.79 point, skew 36.9 ps at SS, port-register spread 14.3 ps, SLVT 10.70%, 50,849 cells, 0 gcells
+over capacity at the bank 2/3 mouth and 17 in the band, no overflow.
 
 Release run
 ~~~~~~~~~~~
 
-Release 3.2 is built from commit ``1db57ab``. ``SIGNOFF_FLAGS=--release make signoff`` from a
-fresh clone with an empty build folder and 4 threads (run R36, 124.3 minutes) built 1.0 to 3.2 and
+Release 3.2 is built from commit ``f9fb7cb``. ``SIGNOFF_FLAGS=--release make signoff`` from a
+fresh clone with an empty build folder and 4 threads (run R38, 138.2 minutes) built 1.0 to 3.2 and
 gave SIGNOFF PASS for all eight configurations, ``dpc_cluster_r32`` with 30 passed. Of the
-project-check steps 178 passed and two failed, both listed in ``signoff/pending``: the views check
-of 3.1 on the shift model's ``rsp_ready`` arc, and the workload power of 3.2 (below). The final
-DEFs of 1.0 to 3.1 are byte for byte as released, and that of 3.2 (sha256 ``a077c866``) gave the
-figures of the development run R35. CI passed on a clean clone of ``1db57ab`` (36 passed, 23.6
-minutes, beside the release run). Commits after ``1db57ab`` touch only the README, the documents
-in ``doc/`` and ``runs/``.
+project-check steps 177 passed and three failed, each listed in ``signoff/pending``: the views
+check of 3.1 on the shift model's ``rsp_ready`` arc, and the workload power and the band's
+congestion of 3.2 (below). The final DEFs of 1.0 to 1.3, 3.0 and 3.1 are byte for byte as
+released, and that of 3.2 (sha256 ``8420848e``) gave the figures of the development run R37.
+CI passed on a clean clone of ``f9fb7cb`` (36 passed, 29 minutes, beside the release run).
+Commits after ``f9fb7cb`` touch only the README, the documents in ``doc/`` and ``runs/``. The
+first 3.2, without the guard's mend, was commit ``1db57ab`` (run R36).
 
 Open
 ~~~~
@@ -90,6 +104,10 @@ Open
   (run R34). It stands in ``signoff/pending`` as ``power_workload``.
 - The crossbar's operand words and the sequencer's head words (480 bits) keep their enable
   multiplexers for the same reset rule as the result words; their reset was left in.
+- The band over the keep-out holds 17 gcells over capacity after the global router's repair,
+  over the bar of 13 (3.0's figure), though detailed routing ends clean. Its count moves with the
+  placement (11 before the guard's mend, 19 and 30 in two layouts tried for it, run R37). It
+  stands in ``signoff/pending`` as ``congestion_band``.
 
 Release 3.1
 -----------
@@ -253,7 +271,9 @@ Release 2.0
 
 Release 2.0 is the 1.2 GHz grade (833 ps at SS), a new implementation from the RTL to the GDS that
 drops into the 1.3 tile. It keeps the outline, keep-out, pins, ports and I/O budgets in
-picoseconds of 1.3, carries the function of 1.3 and reads revision 4 in ID. It keeps the macro
+picoseconds of 1.3, carries the function of 1.3 and reads revision 4 in ID. Its drain counts
+toward the starvation guard only the cycles that operand reads and result writes take from it,
+and its core enters reset only once the stream gates' synchronizer holds it too. It keeps the macro
 row, keep-out and pins and is laid out anew (``doc/grade_layout.png``, drawn by ``make
 doc/grade_layout.png``). The integration notes, section "Release 2.0, the 1.2 GHz
 part", give 2.0 as the netlist and views of the 1.2 GHz part and what the chip changes for it,
@@ -283,18 +303,29 @@ are the changes from 1.3:
 - Specification, interface and review table (``grade/05_documents.patch``). They give the
   budgets at 833 ps, the fill and drain paths, the stream reset, the spares at 833 ps, revision
   0x04, and rows GR-1 to GR-5 with the run or test that shows each (run R24).
+- The drain's starvation guard and the core reset (``grade/06_guard_reset.patch``). The guard
+  counts as in 3.2. The core's reset is the AND of the core synchronizer's reset and the stream
+  synchronizer's second stage, so the stream gates are closed from its first cycle even when the
+  two synchronizers take the falling pin an edge apart (run R37). The hazards run ends with the
+  guard's case, and the core_reset run with two resets at the stream gates, which the checkers'
+  run repeats with the stream synchronizer held an edge late, and with a reset in test mode.
+- Spare plan (``grade/07_spares.patch``). A cluster that falls between two macro halos goes to the
+  nearest clear point, and cells that the move leaves out of reach get a cluster of their own.
+- Documents (``grade/08_documents.patch``): the guard's counted denials, the core reset and the
+  stream gates, and the corrections that 3.2's documents carry where 2.0 has the same text.
 - Sign-off configuration ``signoff/dpc_cluster_1g2.toml``. It holds the grade's locked limits, a
-  ``[frozen]`` table from the 1.3 final DEF that keeps ports, pins, pin order and outline, and the
-  1.0 and 1.3 planted faults rebased on the grade's sources.
+  ``[frozen]`` table from the 1.3 final DEF that keeps ports, pins, pin order and outline, the
+  1.0 and 1.3 planted faults rebased on the grade's sources, and the guard and the core reset
+  before their mends.
 
 Release run
 ~~~~~~~~~~~
 
-Release 2.0 is built from commit ``b14c1ba``. ``SIGNOFF_FLAGS=--release make signoff`` from a
-fresh clone with an empty build folder (run R25, 151 minutes) built releases 1.0, 1.1, 1.2, 1.3
-and 2.0. Each ended in SIGNOFF PASS under the release bars, and all 83 project-check steps passed.
-The 1.0 to 1.3 final DEFs came out byte for byte as released, and the 2.0 final DEF is that of the
-development run R24, so the reports read on the R24 layout hold for the release.
+Release 2.0 is built from commit ``f9fb7cb``, by the release run R38 of 3.2 (above), which gave
+``dpc_cluster_1g2`` SIGNOFF PASS with 30 passed and passed every project check of 2.0. Its final
+DEF (sha256 ``9a62949d``) is that of the development run R37, so the reports read on the R37
+layout hold for the release. The first 2.0, without the guard's and the core reset's mends, was
+commit ``b14c1ba`` (run R25).
 
 Figures
 ~~~~~~~
@@ -303,32 +334,32 @@ The limits are those of 1.3 apart from the period. Figures are sign-off's unless
 otherwise. The IR rows are the project's 1.25x run (``make ir-virus``) with its macro bound, and
 the clock-cell drop row is ``make check-clock-drop`` on sign-off's own IR maps at the workload's
 power. The model's minimum period is the one that the SS function model gives ``core_clk``, and
-sign-off's is the period less its worst setup slack at SS. The reports of run R24 give the worst
-path of each class (``make g20-classes-final``) and the paths of each review finding by stage
-(``make g20-review-paths``).
+sign-off's is the period less its worst setup slack at SS. The reports of run R37 give the worst
+path of each class (``make g20-classes-final``, ``runs/r28_grade_worst_paths.txt``) and the paths
+of each review finding by stage (``make g20-review-paths``, ``runs/r28_grade_review_paths.txt``).
 
 ================================  ===========================  ===========================
-figure                            release 1.3 (R22)            release 2.0 (R25)
+figure                            release 1.3 (R22)            release 2.0 (R37)
 ================================  ===========================  ===========================
 period of ``core_clk``            909 ps                       833 ps
-setup, function, SS / TT / FF     +12.4 / +118.1 / +173.1 ps   +19.0 / +103.8 / +148.0 ps
-hold, function, SS / TT / FF      +24.7 / +16.2 / +9.4 ps      +26.9 / +18.7 / +7.8 ps
-setup, shift, SS / TT / FF        +3,562 / +3,703 / +3,781 ps  +3,551 / +3,688 / +3,762 ps
-hold, shift, SS / TT / FF         +24.7 / +16.2 / +9.4 ps      +26.9 / +16.9 / +7.8 ps
-minimum period at SS, model       899.9 ps                     818.3 ps
-minimum period at SS, sign-off    896.6 ps                     814.0 ps
-workload power, TT                62.7 mW (32.1 in macros)     71.0 mW (36.9 in macros)
-leakage of the cells, TT / SS     0.063 / 0.443 mW             0.078 / 0.531 mW
+setup, function, SS / TT / FF     +12.4 / +118.1 / +173.1 ps   +15.4 / +109.4 / +149.3 ps
+hold, function, SS / TT / FF      +24.7 / +16.2 / +9.4 ps      +18.7 / +13.5 / +6.7 ps
+setup, shift, SS / TT / FF        +3,562 / +3,703 / +3,781 ps  +3,540 / +3,669 / +3,740 ps
+hold, shift, SS / TT / FF         +24.7 / +16.2 / +9.4 ps      +18.7 / +13.5 / +6.7 ps
+minimum period at SS, model       899.9 ps                     816.0 ps
+minimum period at SS, sign-off    896.6 ps                     817.6 ps
+workload power, TT                62.7 mW (32.1 in macros)     71.0 mW (37.0 in macros)
+leakage of the cells, TT / SS     0.063 / 0.443 mW             0.079 mW / not run
 IR at 1.25x, VDD / VSS            1.97% / 1.84%                2.27% / 1.99%
-  bounded from the macro pins     1.90-2.44%, 1.73-2.12%       2.08-2.87%, 1.87-2.43%
-  at clock buffers and gates      1.38% / 1.21%                1.62% / 1.48%
-clock-cell drop, sign-off's IR    1.13% / 1.05%                1.31% / 1.27%
-core clock skew, SS / FF          23.1 / 18.4 ps               27.4 / 20.5 ps
-  with the 1.25x drop (estimate)  26.2 / 18.7 ps               32.2 / 20.5 ps
-port-register spread, SS / FF     6.2 / 7.5 ps                 9.7 / 6.2 ps
-SLVT cells, spares counted        11.34%                       12.90%
-placed cells, cell area           52,877, 7,445.3 um2          53,376, 7,503.8 um2
-spares, logic cell to a cluster   638 left, 21.89 um           820 (164 SLVT), 20.28 um
+  bounded from the macro pins     1.90-2.44%, 1.73-2.12%       2.08-2.88%, 1.87-2.43%
+  at clock buffers and gates      1.38% / 1.21%                1.55% / 1.44%
+clock-cell drop, sign-off's IR    1.13% / 1.05%                1.26% / 1.23%
+core clock skew, SS / FF          23.1 / 18.4 ps               31.0 / 19.7 ps
+  with the 1.25x drop (estimate)  26.2 / 18.7 ps               36.1 / 19.7 ps
+port-register spread, SS / FF     6.2 / 7.5 ps                 12.6 / 6.6 ps
+SLVT cells, spares counted        11.34%                       13.39%
+placed cells, cell area           52,877, 7,445.3 um2          53,460, 7,529.6 um2
+spares, logic cell to a cluster   638 left, 21.89 um           840 (168 SLVT), 20.96 um
 ================================  ===========================  ===========================
 
 Closed
@@ -352,21 +383,16 @@ Open
 
 No check fails on these.
 
-- The stream gates' own synchronizer samples the reset pin apart from the core's, so it may rise
-  an edge apart from the core's reset and release in the same cycle as the core or up to two
-  cycles later, never earlier. The specification argues from the engines' ready and valid, which
-  stay 0 in the first two cycles after a reset, that this does not show at the ports. No
-  simulation places the two synchronizers an edge apart.
 - The shift-mode timing models are written with ``scan_en`` free, because with it held at 1 the
   model writer gave ``fill_tlast`` checks 5.2 and 6.6 ps worse than flat timing under the same
   constraints. The cause inside the model writer was not found. The models are checked against
-  flat timing with ``scan_en`` at 1 (largest difference 1.75 ps).
-- Hold at FF is +7.8 ps, below the +9.4 ps of 1.3, since the SLVT cells that close setup also
+  flat timing with ``scan_en`` at 1 (largest difference 3.3 ps).
+- Hold at FF is +6.7 ps, below the +9.4 ps of 1.3, since the SLVT cells that close setup also
   shorten short paths. The chip's flat timing of the block may read hold a few picoseconds worse
   than the block alone.
 - The IR share left to the chip at 1.25 times shrinks to 0.73 points on VDD by the worst drop alone
   (1.3: 1.03), with the macros' typical-only models and estimated power. Counted with the macro
-  bound and the clock cells, as the integration notes do from release 3.1, it is 0.13 points
+  bound and the clock cells, as the integration notes do from release 3.1, it is 0.12 points
   (1.3: 0.56).
 - Sign-off's mutant draw on the grade's RTL leaves a second survivor beside the lane valid mutant,
   the reset value of ``update_step`` in lane 1's normalization set to 1 (19 of 20 caught in
