@@ -104,8 +104,12 @@ fails = "bench"
 patch = "tests/faults/r32_busy_clear_lost.patch"
 fails = "bench"
 
-# the drain's starvation guard before its mend; the hazards run holds DOT responses beside a
+# the drain's starvation guard before its mends; the hazards run holds DOT responses beside a
 # FILL and a DRAIN that share a bank to a bound on their spacing
 [[fault]]
 patch = "tests/faults/r32_guard_counts_fill.patch"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+patch = "tests/faults/r32_guard_holds_on_fill.patch"
 fails = "bench:run/test=hazards"
