@@ -4,11 +4,16 @@
 G20_BUILD ?= $(BUILD)/release20
 G20_SRC := $(G20_BUILD)/src
 G20_PATCHES := $(sort $(wildcard grade/*.patch))
+# 2.0 as released at f9fb7cb, whose synthesis the layout takes with the guard's hold rule
+# added as gates, so that the mend moves no other cell of synthesis
+G20_RELEASED_PATCHES := $(sort $(wildcard grade/0[1-8]_*.patch))
+G20_RELEASED_SRC := $(G20_BUILD)/released/src
+G20_GUARD_NETLIST := $(G20_SRC)/build/guard/dpc_cluster.v
 # every pin of the grade stands where the 1.3 layout has it
 G20_PIN_DEF := $(R13_BUILD)/final/dpc_cluster.def
 G20_MAKE = $(MAKE) -C $(G20_SRC) BUILD=build THREADS=$(THREADS) PIN_DEF=$(abspath $(G20_PIN_DEF))
 
-.PHONY: g20-source g20-synth g20-layout g20-views g20-check-views g20-equiv g20-trial g20-classes g20-classes-final g20-review-paths \
+.PHONY: g20-source g20-guard-netlist g20-synth g20-layout g20-views g20-check-views g20-equiv g20-trial g20-classes g20-classes-final g20-review-paths \
 	g20-pins g20-pins-bad
 
 # the 1.3 copy with the grade's patches and its design description
@@ -26,11 +31,26 @@ $(G20_SRC)/design.json: $(G20_SRC)/build/source.sha256 ;
 $(G20_BUILD)/design.json: $(G20_SRC)/design.json
 	jq --arg root $(G20_SRC)/ '$(ECO_PATHS)' $< > $@
 
+$(G20_BUILD)/released/source.sha256: $(R13_BUILD)/source.sha256 $(G20_RELEASED_PATCHES) FORCE
+	$(call content_hash,$@,$(filter-out FORCE,$^))
+
+$(G20_RELEASED_SRC)/build/source.sha256: $(G20_BUILD)/released/source.sha256 $(R13_SRC)/build/source.sha256
+	$(call copy_refresh,$(R13_SRC),$(G20_RELEASED_PATCHES),$(G20_RELEASED_SRC))
+	@cp $< $@
+
+# the released synthesis with the hold rule, written again whenever either changes
+g20-guard-netlist: g20-source $(G20_RELEASED_SRC)/build/source.sha256
+	$(MAKE) -C $(G20_RELEASED_SRC) synth BUILD=build THREADS=$(THREADS)
+	@mkdir -p $(dir $(G20_GUARD_NETLIST))
+	python3 grade/guard_netlist.py $(G20_RELEASED_SRC)/build/synth/dpc_cluster.v $(G20_GUARD_NETLIST).new
+	@if cmp -s $(G20_GUARD_NETLIST).new $(G20_GUARD_NETLIST); then rm $(G20_GUARD_NETLIST).new; \
+	    else mv $(G20_GUARD_NETLIST).new $(G20_GUARD_NETLIST); fi
+
 # synthesis and every layout stage by the copy's own make, which decides by content
 g20-synth: g20-source
 	$(G20_MAKE) synth
 
-g20-layout: g20-source r13-layout
+g20-layout: g20-source g20-guard-netlist r13-layout
 	$(G20_MAKE) final gds
 
 g20-views: g20-layout

@@ -54,11 +54,12 @@ step r13_function signoff run signoff/dpc_cluster_r13.toml --only lock,design,be
     --out "$build/signoff/ci_r13_function"
 step r13_wires_cases make r13-wires-cases
 
-# release 2.0: the grade's copy, its bench with the planted faults, its flow through placement
-# with the pins of the 1.0 floorplan (which 1.1 to 1.3 keep), the equivalence of that netlist
-# and the early sign-off
+# release 2.0: the grade's copy, its bench with the planted faults, the released synthesis with
+# the guard's hold rule, the flow through placement with the pins of the 1.0 floorplan (which 1.1
+# to 1.3 keep), the equivalence of that netlist and the early sign-off
 g20="$build/release20/src"
 step g20_source make g20-source
+step g20_guard_netlist make g20-guard-netlist
 step g20_function signoff run signoff/dpc_cluster_1g2.toml --only lock,design,bench,faults \
     --out "$build/signoff/ci_g20_function"
 step g20_placement make -C "$g20" place check-floorplan BUILD=build PIN_DEF="$PWD/$build/floorplan/dpc_cluster.def"

@@ -1,5 +1,6 @@
 # release 2.0, the 1.2 GHz grade: its own implementation from the RTL, in the 1.3 tile; the
-# design is the 1.3 copy with the grade's patches, laid out by the copy's own flow
+# design is the 1.3 copy with the grade's patches, laid out by the copy's own flow from the
+# released 2.0 synthesis with the guard's hold rule added as gates (grade/guard_netlist.py)
 include = ["signoff/dpc_cluster_1g2.limits.toml", "signoff/bump_sources.toml"]
 design = "build/release20/design.json"
 patience = 3
@@ -103,10 +104,14 @@ fails = "bench"
 patch = "tests/faults/grade_busy_clear_lost.patch"
 fails = "bench"
 
-# the drain's starvation guard before its mend; the hazards run holds DOT responses beside a
+# the drain's starvation guard before its mends; the hazards run holds DOT responses beside a
 # FILL and a DRAIN that share a bank to a bound on their spacing
 [[fault]]
 patch = "tests/faults/grade_guard_counts_fill.patch"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+patch = "tests/faults/grade_guard_holds_on_fill.patch"
 fails = "bench:run/test=hazards"
 
 # the core reset before its mend, which did not wait for the stream gates' synchronizer; only
