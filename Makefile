@@ -152,6 +152,7 @@ help:
 	@echo "make spare-layout, spare-views, spare-check-views, spare-equiv, spare-report  release 1.2, spare cells on the 1.1 database, in build/release12"
 	@echo "make r13-layout, r13-views, r13-check-views, r13-equiv, r13-report, r13-masks  release 1.3, rewired spares on the 1.2 database, in build/release13"
 	@echo "make g20-layout, g20-views, g20-check-views, g20-equiv, g20-pins, g20-trial, g20-classes, g20-classes-final, g20-review-paths  release 2.0, the 1.2 GHz grade, in build/release20"
+	@echo "make r14-layout, r14-views, r14-check-views, r14-equiv, r14-pins, r14-classes-final  release 1.4, the 1.1 GHz part laid out anew with the guard mended, in build/release14"
 	@echo "make d30-layout, d30-views, d30-check-views, d30-equiv, d30-pins, d30-trial, d30-classes, d30-classes-final, d30-review-paths, d30-density, d30-bumps  release 3.0, the dense tile, in build/release30"
 	@echo "make d31-layout, d31-views, d31-check-views, d31-equiv, d31-pins, d31-screen, d31-trial, d31-bumps, d31-congestion, d31-hold, d31-ir-maps  release 3.1, the dense tile's margins, in build/release31"
 	@echo "make d32-layout, d32-views, d32-check-views, d32-equiv, d32-pins, d32-trial, d32-bumps, d32-congestion, d32-hold, d32-ir-maps  release 3.2, power recovery with inferred clock gates, in build/release32"
@@ -181,6 +182,9 @@ include eco/busy_clear/busy_clear.mk
 
 # release 2.0, the 1.2 GHz grade laid out from its own RTL in the 1.3 copy
 include grade/grade.mk
+
+# release 1.4, the 1.1 GHz part laid out anew from its mended RTL in the 1.3 copy
+include guard/guard.mk
 
 # release 3.0, the dense tile laid out from its own RTL in the 1.3 copy
 include dense/dense.mk

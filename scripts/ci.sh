@@ -54,6 +54,12 @@ step r13_function signoff run signoff/dpc_cluster_r13.toml --only lock,design,be
     --out "$build/signoff/ci_r13_function"
 step r13_wires_cases make r13-wires-cases
 
+# release 1.4: the copy with the mended guard and the grade's flow, its bench with the planted
+# faults; its flow through placement is that of 2.0 below
+step r14_source make r14-source
+step r14_function signoff run signoff/dpc_cluster_r14.toml --only lock,design,bench,faults \
+    --out "$build/signoff/ci_r14_function"
+
 # release 2.0: the grade's copy, its bench with the planted faults, the released synthesis with
 # the guard's hold rule, the flow through placement with the pins of the 1.0 floorplan (which 1.1
 # to 1.3 keep), the equivalence of that netlist and the early sign-off

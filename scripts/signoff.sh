@@ -27,7 +27,7 @@ step() {
     failures="$failures $name"
     echo "signoff: $name FAILED in $((SECONDS - start)) s, see $log"
   fi
-  grep -E "^(SIGNOFF|latency|ir_virus|ir_skew|check_views|skew|port|clock_drop|slvt|scan|xcheck|eco|final|equiv|PASS|FAIL|bound|VDD|VSS|SS|FF|spare|spares|place|route|masks|r13|apply|prune|join|splice|g20|classes)" "$log" | sed 's/^/    /'
+  grep -E "^(SIGNOFF|latency|ir_virus|ir_skew|check_views|skew|port|clock_drop|slvt|scan|xcheck|eco|final|equiv|PASS|FAIL|bound|VDD|VSS|SS|FF|spare|spares|place|route|masks|r13|apply|prune|join|splice|g20|r14|classes)" "$log" | sed 's/^/    /'
 }
 
 # the sign-off command of a release runs in the background, two at most at a time, while
@@ -129,6 +129,27 @@ step r13_scan_shift make scan-shift SCAN_NETLIST="$r13/final/dpc_cluster.v" SCAN
 step r13_checkers make -C "$r13/src" sim-checkers
 step r13_xcheck make -C "$r13/src" xcheck
 step r13_proof make -C "$r13/src" proof-busy-wrap
+
+# release 1.4: the 1.1 GHz part laid out anew from its mended RTL in the 1.3 copy by the grade's
+# flow, its own sign-off and the same checks, run by the copy's make on its own build folder
+r14="$build/release14/src"
+r14_out="$build/signoff/dpc_cluster_r14"
+r14_in_copy=(make -C "$r14" BUILD=build THREADS="$threads" PIN_DEF="$PWD/$build/release13/final/dpc_cluster.def")
+step r14_layout make r14-source r14-layout r14-views
+signoff_start r14_command signoff/dpc_cluster_r14.toml "$r14_out"
+step r14_pins make r14-pins
+step r14_equiv make r14-equiv
+step r14_pins_def "${r14_in_copy[@]}" check-pins
+step r14_spare_distance "${r14_in_copy[@]}" check-spares
+step r14_spare_distance_refuses_bad "${r14_in_copy[@]}" check-spares-bad
+step r14_views make r14-check-views
+step r14_skew "${r14_in_copy[@]}" check-skew SKEW_DB=build/final/dpc_cluster.odb SKEW_SPEF=build/final/dpc_cluster.spef
+step r14_slvt "${r14_in_copy[@]}" check-slvt SLVT_DESIGN=build/final/dpc_cluster.v
+step r14_scan_shift "${r14_in_copy[@]}" scan-shift SCAN_NETLIST=build/final/dpc_cluster.v SCAN_SPARE_PREFIX=spare_
+step r14_checkers "${r14_in_copy[@]}" sim-checkers
+step r14_xcheck "${r14_in_copy[@]}" xcheck
+step r14_proof "${r14_in_copy[@]}" proof-busy-wrap
+step r14_floorplan "${r14_in_copy[@]}" check-floorplan
 
 # release 2.0: the 1.2 GHz grade, laid out from its own RTL in the 1.3 copy by the copy's flow,
 # its own sign-off and the same checks, run by the copy's make on its own build folder
@@ -265,6 +286,12 @@ step r13_ir_macro_bound make ir-macro-bound IR_LAYOUT="$r13/final/dpc_cluster" I
 step r13_ir_skew make ir-skew IR_LAYOUT="$r13/final/dpc_cluster" IR_VIRUS_DIR="$r13/ir_virus" IR_SKEW_DIR="$r13/ir_skew"
 step r13_clock_drop make check-clock-drop IR_DEF="$r13/final/dpc_cluster.def" \
     IR_VOLTAGES="$r13_out/ir/VDD.voltage.csv $r13_out/ir/VSS.voltage.csv"
+signoff_wait r14_command
+step r14_ir_virus "${r14_in_copy[@]}" ir-virus IR_SIGNOFF="$PWD/$r14_out"
+step r14_ir_macro_bound "${r14_in_copy[@]}" ir-macro-bound
+step r14_ir_skew "${r14_in_copy[@]}" ir-skew
+step r14_clock_drop "${r14_in_copy[@]}" check-clock-drop IR_DEF=build/final/dpc_cluster.def \
+    IR_VOLTAGES="$PWD/$r14_out/ir/VDD.voltage.csv $PWD/$r14_out/ir/VSS.voltage.csv"
 signoff_wait g20_command
 step g20_ir_virus "${g20_in_copy[@]}" ir-virus IR_SIGNOFF="$PWD/$g20_out"
 step g20_ir_macro_bound "${g20_in_copy[@]}" ir-macro-bound
