@@ -75,7 +75,7 @@ def main():
     module = re.sub(r"\.(\w+)\(starved\)", lambda match: match.group(0) if match.group(1) == "Y" else f".{match.group(1)}(guard_count)", module)
     module = module.replace(inverter.group(0), inverter.group(0).replace(".Y(starved)", ".Y(guard_count)"), 1)
     added = (
-        f"  AND2x2_ASAP7_75t_R guard_hold_d (\n    .Y(guard_hold_d),\n    .A({waiting}),\n    .B({denial})\n  );\n"
+        f"  AND2x2_ASAP7_75t_R guard_hold_and (\n    .Y(guard_hold_d),\n    .A({waiting}),\n    .B({denial})\n  );\n"
         f"  DFFHQNx1_ASAP7_75t_R \\dot_waiting$_DFF_P_  (\n    .QN(guard_hold_n),\n    .CLK(clk),\n    .D(guard_hold_d)\n  );\n"
         f"  NOR2x1_ASAP7_75t_R guard_hold_starved (\n    .Y(starved),\n    .A({count_n}),\n    .B(guard_hold_n)\n  );\n")
     anchor = inverter.group(0).replace(".Y(starved)", ".Y(guard_count)")
