@@ -21,20 +21,20 @@ dpc_cluster_1g2,bench_lanes,4
 dpc_cluster_1g2,bench_products_per_cycle,32
 dpc_cluster_1g2,bench_workload_end_ns,3984.43
 dpc_cluster_1g2,bench_workload_start_ns,1635.89
-dpc_cluster_1g2,cell_area_um2,7529.61
+dpc_cluster_1g2,cell_area_um2,7551.4
 dpc_cluster_1g2,core_area_um2,16262.5
 dpc_cluster_1g2,die_area_um2,24805.6
 dpc_cluster_1g2,excepted_endpoints,378
 dpc_cluster_1g2,exceptions,10
-dpc_cluster_1g2,hold_slack_ns,0.00668
+dpc_cluster_1g2,hold_slack_ns,0.010292
 dpc_cluster_1g2,lane_products_per_cycle,8
 dpc_cluster_1g2,max_delays_ns,0.833
 dpc_cluster_1g2,period_ns,0.833
-dpc_cluster_1g2,power_mw,71.0183
-dpc_cluster_1g2,setup_slack_ns,0.015426
-dpc_cluster_1g2,synth_cells,48301
-dpc_cluster_1g2,timed_endpoints,29809
-dpc_cluster_1g2,wire_length_um,517636
+dpc_cluster_1g2,power_mw,70.9383
+dpc_cluster_1g2,setup_slack_ns,0.002439
+dpc_cluster_1g2,synth_cells,48501
+dpc_cluster_1g2,timed_endpoints,29813
+dpc_cluster_1g2,wire_length_um,517827
 dpc_cluster_dense,bench_lanes,4
 dpc_cluster_dense,bench_products_per_cycle,32
 dpc_cluster_dense,bench_workload_end_ns,4338.43
@@ -108,6 +108,24 @@ dpc_cluster_r13,setup_slack_ns,0.012362
 dpc_cluster_r13,synth_cells,47825
 dpc_cluster_r13,timed_endpoints,29738
 dpc_cluster_r13,wire_length_um,511272
+dpc_cluster_r14,bench_lanes,4
+dpc_cluster_r14,bench_products_per_cycle,32
+dpc_cluster_r14,bench_workload_end_ns,4338.43
+dpc_cluster_r14,bench_workload_start_ns,1775.87
+dpc_cluster_r14,cell_area_um2,7543.84
+dpc_cluster_r14,core_area_um2,16262.5
+dpc_cluster_r14,die_area_um2,24805.6
+dpc_cluster_r14,excepted_endpoints,374
+dpc_cluster_r14,exceptions,10
+dpc_cluster_r14,hold_slack_ns,0.008809
+dpc_cluster_r14,lane_products_per_cycle,8
+dpc_cluster_r14,max_delays_ns,0.909
+dpc_cluster_r14,period_ns,0.909
+dpc_cluster_r14,power_mw,63.0323
+dpc_cluster_r14,setup_slack_ns,0.011696
+dpc_cluster_r14,synth_cells,47842
+dpc_cluster_r14,timed_endpoints,29740
+dpc_cluster_r14,wire_length_um,545863
 dpc_cluster_r31,bench_lanes,4
 dpc_cluster_r31,bench_products_per_cycle,32
 dpc_cluster_r31,bench_workload_end_ns,4338.43
@@ -131,18 +149,18 @@ dpc_cluster_r32,bench_lanes,4
 dpc_cluster_r32,bench_products_per_cycle,32
 dpc_cluster_r32,bench_workload_end_ns,4338.43
 dpc_cluster_r32,bench_workload_start_ns,1775.87
-dpc_cluster_r32,cell_area_um2,7285.76
+dpc_cluster_r32,cell_area_um2,7324.34
 dpc_cluster_r32,core_area_um2,13478.8
 dpc_cluster_r32,die_area_um2,21408.5
 dpc_cluster_r32,die_aspect,1.4
 dpc_cluster_r32,excepted_endpoints,374
 dpc_cluster_r32,exceptions,10
-dpc_cluster_r32,hold_slack_ns,0.010681
+dpc_cluster_r32,hold_slack_ns,0.009669
 dpc_cluster_r32,lane_products_per_cycle,8
 dpc_cluster_r32,max_delays_ns,0.909
 dpc_cluster_r32,period_ns,0.909
-dpc_cluster_r32,power_mw,60.7889
-dpc_cluster_r32,setup_slack_ns,0.011957
-dpc_cluster_r32,synth_cells,44674
-dpc_cluster_r32,timed_endpoints,30162
-dpc_cluster_r32,wire_length_um,467637
+dpc_cluster_r32,power_mw,61.5689
+dpc_cluster_r32,setup_slack_ns,0.025738
+dpc_cluster_r32,synth_cells,44735
+dpc_cluster_r32,timed_endpoints,30122
+dpc_cluster_r32,wire_length_um,474127
