@@ -156,7 +156,7 @@ step r14_floorplan "${r14_in_copy[@]}" check-floorplan
 g20="$build/release20/src"
 g20_out="$build/signoff/dpc_cluster_1g2"
 g20_in_copy=(make -C "$g20" BUILD=build THREADS="$threads" PIN_DEF="$PWD/$build/release13/final/dpc_cluster.def")
-step g20_layout make g20-source g20-layout g20-views
+step g20_layout make g20-source g20-synth g20-layout g20-views
 signoff_start g20_command signoff/dpc_cluster_1g2.toml "$g20_out"
 step g20_pins make g20-pins
 step g20_pins_refuse_bad make g20-pins-bad
