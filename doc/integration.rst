@@ -328,14 +328,14 @@ c39      183.0, 3.6         lattice over the lanes, crossbar and band
 Release 1.3
 -----------
 
-Release 1.3 is the netlist to integrate for the 1.1 GHz part. It adds CONTROL bit 4, which clears
-BUSY_CYCLES alone, and reads revision 3 in ID (``0xD9C0_0403`` with four
-lanes), as "dpc_cluster interface" describes in ``build/release13/src/doc``
-(``make r13-source``). It is a metal-only change of the routed 1.2 database:
-two spare cells of the register block's cluster are wired into the logic, and
-every cell, fill cell and placement stays as in 1.2. ``make r13-views`` writes
-the views to ``build/release13/views`` and ``make r13-check-views`` reads them
-back.
+Release 1.3 was the netlist of the 1.1 GHz part until release 1.4 replaced it.
+It adds CONTROL bit 4, which clears BUSY_CYCLES alone, and reads revision 3 in
+ID (``0xD9C0_0403`` with four lanes), as "dpc_cluster interface" describes in
+``build/release13/src/doc`` (``make r13-source``). It is a metal-only change
+of the routed 1.2 database: two spare cells of the register block's cluster
+are wired into the logic, and every cell, fill cell and placement stays as in
+1.2. ``make r13-views`` writes the views to ``build/release13/views`` and
+``make r13-check-views`` reads them back.
 
 The chip's metal respin orders five masks:
 
@@ -395,6 +395,75 @@ of ``reg_rst_n`` to ``core_clk`` grows by up to 68 ps at SS and 29 ps at FF
 for the same reason. Every other port arc moves by 1.6 ps or less.
 
 
+Release 1.4, the 1.1 GHz part
+-----------------------------
+
+Release 1.4 is the netlist to integrate for the 1.1 GHz part (``core_clk``
+909 ps). It carries the function of release 1.3 with the starvation guard
+mended and reads revision 3 in ID (``0xD9C0_0403`` with four lanes), as
+"dpc_cluster interface" describes in ``build/release14/src/doc`` (``make
+r14-source``). It is a new implementation of every layer, from its own RTL, so
+it shares no mask with 1.0 to 1.3.
+
+``make r14-views`` writes the same set of views as ``make views``, by the same
+steps, to ``build/release14/src/build/views``. The SDCs and models are those of
+the 1.1 GHz part. ``make r14-check-views`` reads them back as ``make
+check-views`` does. On the layout of run R39 the SDCs gave the flow's worst
+setup and hold slack in every case, and the models held every figure of flat
+timing within 0.85 ps (2,152 figures of each function model and 2,304 of each
+shift model).
+
+What the chip changes for 1.4:
+
+- Nothing at the tile or the pins. The outline (186.354 x 133.110 um), the
+  keep-out and the 543 signal pins with their shapes, layers and order are
+  those of 1.3: sign-off's frozen check holds the ports, pins, pin order and
+  outline to the 1.3 final DEF, and ``make r14-pins`` finds the LEF footprint
+  and every signal pin's direction, layer and shape equal to those of the 1.3
+  abstract. The power grid, the bump grid and the port timing budgets are
+  those of 1.3.
+- The netlist, the GDS, the parasitics and the timing views are those of 1.4,
+  and the chip takes a full mask set for them. ``core_clk`` runs at 909 ps,
+  ``reg_clk`` at 5.0 ns and shift at 10 ns.
+- Power and IR drop: the workload draws 63.0 mW at TT (sign-off's power check
+  of run R39, against 62.7 mW for 1.3), so the power-virus load for IR is
+  78.8 mW. At that load the block's own drop is 13.8 mV (1.97%) on VDD and
+  12.9 mV (1.84%) on VSS, which leaves the chip 1.03 and 1.16 points of the
+  3% budget, as for 1.3. The worst clock cells drop 1.42% (VDD) and 1.26%
+  (VSS), within the 2% for clock cells, and the macro bound reaches 2.45%
+  and 2.12%, so the share left to the chip is 0.55 point on VDD and 0.74 on
+  VSS (section "Release 3.1, the dense tile's margins").
+- Spares for a metal-only fix: 42 clusters with 840 spare cells are placed
+  before the clock tree, each with SLVT twins of a NAND2, an AOI22, an AO22
+  and a buffer (168 SLVT spares), named ``spare_*`` and marked do-not-touch
+  like those of 1.2, and every logic cell lies within 20.18 um of a complete
+  cluster (``make -C build/release14/src check-spares``).
+
+The clock reference arrivals that the 1.4 SDCs use, from the same register
+search as in section "Constraints" (ps):
+
+======  ==========  ==================  ==================
+corner  clock       early arrival (ps)  late arrival (ps)
+======  ==========  ==================  ==================
+SS      core_clk    256.119             301.983
+SS      reg_clk     266.273             308.592
+TT      core_clk    183.852             216.649
+TT      reg_clk     182.698             211.023
+FF      core_clk    144.070             168.132
+FF      reg_clk     134.541             154.729
+======  ==========  ==================  ==================
+
+At SS the stream inputs thus get ``-max 801.983`` and ``-min 256.119`` on
+``core_clk`` (1.3: ``-max 792.204`` and ``-min 249.799``). The tree of 1.4 is
+about 10 ps deeper than 1.3's at SS, so a chip that balances its own clock
+against the block must use these arrivals, not 1.3's.
+
+The minimum period of ``core_clk`` in the SS function model is 886.8 ps
+(899.9 ps for 1.3). The interface's cycle behaviour at every port is that of
+1.3 but for the starvation guard, which holds DOTs only in the cycles after the
+DRAIN's or the FILL's beat was denied its bank by an operand read or a result
+write.
+
 Release 2.0, the 1.2 GHz part
 -----------------------------
 
@@ -434,21 +503,21 @@ What the chip changes for the 1.2 GHz part:
   ``core_clk`` runs at 833 ps; ``reg_clk`` stays at 5.0 ns and shift at 10 ns.
   In function mode each reset pin is bounded by one ``core_clk`` period,
   833 ps, to its first synchronizer stage.
-- Power and IR drop: the workload draws 71.0 mW at TT (sign-off's power check
-  of run R37, against 62.7 mW for 1.3), so the power-virus load for IR is
-  88.77 mW. At that load the block's own drop is 15.9 mV (2.27%) on VDD and
+- Power and IR drop: the workload draws 70.9 mW at TT (sign-off's power check
+  of run R39, against 63.0 mW for 1.4), so the power-virus load for IR is
+  88.67 mW. At that load the block's own drop is 15.9 mV (2.27%) on VDD and
   13.9 mV (1.99%) on VSS, which leaves the chip 0.73 and 1.01 points of the
-  3% budget (1.3: 1.03 and 1.16). The worst clock cells drop 1.55% (VDD) and
-  1.44% (VSS), within the 2% for clock cells, so the chip's share there is
-  0.45 and 0.56 points. The bump grid is the same. Counted with the macro
-  bound as well, the share is 0.12 points on VDD (section "Release 3.1, the
+  3% budget (1.4: 1.03 and 1.16). The worst clock cells drop 1.55% (VDD) and
+  1.57% (VSS), within the 2% for clock cells, so the chip's share there is
+  0.45 and 0.43 points. The bump grid is the same. Counted with the macro
+  bound as well, the share is 0.13 points on VDD (section "Release 3.1, the
   dense tile's margins").
-- Spares for a metal-only fix: the grade places 42 clusters with 840 spare
+- Spares for a metal-only fix: the grade places 41 clusters with 820 spare
   cells before its clock tree, each cluster with SLVT twins of a NAND2, an
-  AOI22, an AO22 and a buffer (168 SLVT spares), since a fix on a critical
+  AOI22, an AO22 and a buffer (164 SLVT spares), since a fix on a critical
   path at 833 ps can't take an x1 RVT gate. The spares are named ``spare_*``
   and are marked do-not-touch like those of 1.2, and every logic cell lies
-  within 20.96 um of a complete cluster (``make -C build/release20/src
+  within 21.04 um of a complete cluster (``make -C build/release20/src
   check-spares``).
 
 The clock reference arrivals that the 2.0 SDCs use, from the same register
@@ -457,21 +526,19 @@ search as in section "Constraints" (ps):
 ======  ==========  ==================  ==================
 corner  clock       early arrival (ps)  late arrival (ps)
 ======  ==========  ==================  ==================
-SS      core_clk    250.275             296.557
-SS      reg_clk     264.127             306.310
-TT      core_clk    181.459             213.619
-TT      reg_clk     180.995             208.996
-FF      core_clk    143.333             166.295
-FF      reg_clk     133.130             153.058
+SS      core_clk    252.626             298.103
+SS      reg_clk     270.155             313.057
+TT      core_clk    181.526             213.128
+TT      reg_clk     185.018             213.265
+FF      core_clk    141.857             165.199
+FF      reg_clk     136.110             156.273
 ======  ==========  ==================  ==================
 
-At SS the stream inputs thus get ``-max 796.557`` and ``-min 250.275`` on
-``core_clk``, and the stream outputs ``-max 249.725``. The minimum period of
-``core_clk`` in the SS function model is 816.0 ps (899.9 ps for 1.3), and
-sign-off's worst setup slack at SS is +15.4 ps at 833 ps. The interface's
-cycle behaviour at every port is that of 1.3 but for the starvation guard,
-which no longer holds DOTs while only a FILL keeps a DRAIN from its bank;
-inside, the stream gates take their reset from a synchronizer of their own,
+At SS the stream inputs thus get ``-max 798.103`` and ``-min 252.626`` on
+``core_clk``, and the stream outputs ``-max 247.374``. The minimum period of
+``core_clk`` in the SS function model is 822.5 ps (886.8 ps for 1.4), and
+sign-off's worst setup slack at SS is +2.4 ps at 833 ps. The interface's cycle
+behaviour at every port is that of 1.4; inside, the stream gates take their reset from a synchronizer of their own,
 which the core's reset waits for, and the fill and command check
 trees are registered at their second level with the pair still in cycle
 ``t + 1`` ("dpc_cluster specification", section "Fill and drain paths", in
@@ -580,8 +647,9 @@ each pad change; ``signoff/dpc_cluster_r31.bumps.toml`` gives them.
 The chip's grid and package add about the same drop at every point of the tile, so each release
 leaves the chip the share c = min(3% - worst drop, 3% - macro bound's top, 2% - worst clock cell)
 of the 3% budget on each rail, all at 1.25 times the power virus (``make ir-share-releases`` and
-``make ir-share`` in run R38; 3.2 at its gated load). The chip's own drop at any
-point of the tile must stay within c.
+``make ir-share`` in run R38 for 1.0 to 3.1, 3.2 at its gated load in run R39, and 1.4 and 2.0 by
+the same rule from their IR runs in R39). The chip's own drop at any point of the tile must stay
+within c.
 
 =======  =============  ===========  ==========================
 release  c, VDD         c, VSS       set by (VDD, VSS)
@@ -590,10 +658,11 @@ release  c, VDD         c, VSS       set by (VDD, VSS)
 1.1      0.56           0.79         macro bound, clock cells
 1.2      0.56           0.79         macro bound, clock cells
 1.3      0.56           0.79         macro bound, clock cells
-2.0      0.12           0.56         macro bound, clock cells
+1.4      0.55           0.74         macro bound, clock cells
+2.0      0.13           0.43         macro bound, clock cells
 3.0      none (-0.43)   0.37         macro bound, clock cells
 3.1      0.85           0.83         macro bound, clock cells
-3.2      0.86           0.79         macro bound, clock cells
+3.2      0.86           0.83         macro bound, clock cells
 =======  =============  ===========  ==========================
 
 The clock reference arrivals that the 3.1 SDCs use (ps):
@@ -624,18 +693,18 @@ the macro row, the grid and the bump array are those of 3.1, and the feed points
 ``signoff/dpc_cluster_r31.bumps.toml`` serve 3.2 unchanged. Sign-off's frozen check holds the
 ports, pins, pin order and outline to the 3.1 final DEF, and ``make d32-macros`` holds the macros
 and keep-out to their 3.1 places. Function at the ports is that of 3.1 but for the ID revision
-and the starvation guard, which no longer holds DOTs while only a FILL keeps a DRAIN from its
-bank.
+and the starvation guard, which holds DOTs only in the cycles after the DRAIN's or the FILL's beat
+was denied its bank by an operand read or a result write.
 
-Power for the chip's budget, each cluster at TT (run R37):
+Power for the chip's budget, each cluster at TT (run R39):
 
 ==================================  ========  ========  ==========================
 case                                3.1       3.2       1,024 clusters, 3.2
 ==================================  ========  ========  ==========================
-bench's workload, total             64.7 mW   60.8 mW   62.2 W
-  of it, standard cells             30.3 mW   26.5 mW
-idle, both clocks running, total    9.9 mW    5.5 mW    5.6 W
-  of it, standard cells             8.6 mW    4.2 mW
+bench's workload, total             64.7 mW   61.6 mW   63.0 W
+  of it, standard cells             30.3 mW   27.3 mW
+idle, both clocks running, total    9.9 mW    6.2 mW    6.3 W
+  of it, standard cells             8.6 mW    4.9 mW
 ==================================  ========  ========  ==========================
 
 The idle case holds both resets released, ``scan_en`` and ``test_mode`` at 0 and no command, on
@@ -643,10 +712,10 @@ the final netlist and parasitics; its macro power is their leakage alone.
 
 - IR drop. Gating does not lower the power virus: the IR load of 3.2 takes every net behind a
   clock gate at ``core_clk``'s own rate. At 1.25 times that load the block's own drop is 1.60%
-  on VDD and 1.21% on VSS, the macro bound reaches 2.14% and 1.70%, and the worst clock cells
-  drop 1.11% and 1.21%, so the share left to the chip is 0.86 point on VDD and 0.79 on VSS.
-- Timing. Sign-off's worst setup slack at SS is +12.0 ps and its worst hold slack at FF +10.7 ps
-  in both modes. Skew at SS is 36.9 ps (38.0 ps in 3.1).
+  on VDD and 1.22% on VSS, the macro bound reaches 2.14% and 1.70%, and the worst clock cells
+  drop 1.02% and 1.17%, so the share left to the chip is 0.86 point on VDD and 0.83 on VSS.
+- Timing. Sign-off's worst setup slack at SS is +25.7 ps and its worst hold slack at FF +9.7 ps
+  in both modes. Skew at SS is 38.3 ps (38.0 ps in 3.1).
 - Scan. The eight chains keep their ports and lengths. Every gate takes ``scan_en`` at its test
   enable, so every register shifts in scan.
 
@@ -655,16 +724,17 @@ The clock reference arrivals that the 3.2 SDCs use (ps):
 ======  ==========  ==================  ==================
 corner  clock       early arrival (ps)  late arrival (ps)
 ======  ==========  ==================  ==================
-SS      core_clk    271.436             320.477
-SS      reg_clk     290.566             335.250
-TT      core_clk    195.538             230.681
-TT      reg_clk     199.856             229.690
-FF      core_clk    153.295             179.284
-FF      reg_clk     147.323             168.692
+SS      core_clk    326.412             379.983
+SS      reg_clk     339.993             391.510
+TT      core_clk    235.867             274.956
+TT      reg_clk     233.057             267.346
+FF      core_clk    184.514             215.511
+FF      reg_clk     171.440             195.972
 ======  ==========  ==================  ==================
 
-The tree of 3.2 is about 20 ps deeper than 3.1's at SS, so a chip that balances its own clock
-against the block must use these arrivals, not 3.1's.
+The tree of 3.2 is about 80 ps deeper than 3.1's at SS, since the stream ports' buffers stand at
+the ends of the rows over the keep-out, so a chip that balances its own clock against the block
+must use these arrivals, not 3.1's.
 
 Pins
 ----

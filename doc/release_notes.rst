@@ -9,12 +9,119 @@ names the run that made it, and "Runs" lists the record of each run. The SRAM ma
 typical-only models, so every figure that rests on them (timing through a macro, macro power, IR
 drop, the hand-off timing models where a path meets a macro) is an estimate.
 
+Release 1.4
+-----------
+
+Release 1.4 is the 1.1 GHz part (909 ps at SS) laid out anew from the 1.3 RTL with the starvation
+guard mended, and it replaces 1.3 as that part's netlist. It drops into the 1.3 tile with the
+outline, keep-out, pins, ports and I/O budgets of 1.3, and reads revision 3 in ID as 1.3 does. Its
+drain counts toward the starvation guard only the cycles that operand reads and result writes take
+from it, and a full count holds DOTs only in the cycles after such a denial, so DOTs on other banks
+no longer wait behind a FILL and a DRAIN that share a bank (``doc/guard_layout.png``, drawn by
+``make doc/guard_layout.png``). The integration notes, section "Release 1.4, the 1.1 GHz part",
+give what the chip changes for it, which is nothing at the tile or the pins.
+
+Changes
+~~~~~~~
+
+The sources of 1.4 are the grade's flow and spare plan (``grade/04_flow.patch``,
+``grade/07_spares.patch``) and the patches in ``guard/``, applied to a copy of the 1.3 copy in
+``build/release14/src``, whose own make lays it out (``make r14-layout``, ``r14-views``,
+``r14-check-views``, ``r14-equiv``, ``r14-pins``). ``guard/guard.mk`` holds the targets. These are
+the changes from 1.3:
+
+- The drain's starvation guard (``guard/01_rtl.patch``). The drain takes a mask of the banks that
+  operand reads and result writes take in the cycle and counts a cycle toward the guard only when
+  its beat gets no bank and the mask holds one that it asks for. A flop records whether the beat
+  waited on such a denial in the cycle before, and a full count holds DOTs only while it does. A
+  cycle lost to the FILL alone neither counts nor restarts the count and holds no DOT.
+- Flow: the grade's (``grade/04_flow.patch``) at 909 ps, with the pins taken from the 1.3 final
+  DEF and read back, 42 spare clusters placed before the clock tree with SLVT twins of a NAND2, an
+  AOI22, an AO22 and a buffer (840 spares), hold repaired with RVT cells only and each port's
+  buffer restored after repair; the IR run takes the macro figures of the 1.1 GHz part
+  (``guard/02_ir.patch``).
+- The hazards run ends with two guard cases at three to five lanes, one-block DOTs beside a FILL
+  and a DRAIN that share a bank, without and with a 16-block DOT on that bank ahead of them, each
+  with a bound of 8 cycles on the gap between DOT responses (``guard/03_bench.patch``). The 1.3 RTL
+  fails both, by gaps of 115 and 131 cycles (run R39).
+- Specification, interface and review table (``guard/04_documents.patch``): the guard, the fast
+  spares of the new layout, revision 0x03 for 1.4, and the sentences corrected for 3.2 and 2.0
+  where 1.3 had the same text (write after read against a DOT, the check pairs and ``reg_ack`` at
+  a core reset, commands during a BIST, the parity counters' cycle, test-mode resets, the running
+  sum's truncation and a scale of ``0xFF`` in INT8).
+- Sign-off configuration ``signoff/dpc_cluster_r14.toml``, with the specification's limits, a
+  ``[frozen]`` table from the 1.3 final DEF that keeps the ports, pins, pin order and outline, the
+  faults of 1.0 and 1.3 planted on the copy, and the guard of 1.3 and the first mend of 2.0 and
+  3.2 as faults.
+
+Release run
+~~~~~~~~~~~
+
+Release 1.4 is commit ``6b43757``. Run R40 ran ``SIGNOFF_FLAGS=--release make signoff`` from a
+fresh clone of ``78c7c4b``, whose release sources are those of ``6b43757``, with an empty build
+folder and 4 threads (204.7 minutes, beside other runs), and built 1.0 to 3.2. The final DEFs of
+1.0 to 1.3, 3.0 and 3.1 are byte for byte as released, and those of 1.4 (sha256 ``b910bbf0``),
+2.0 (``c51b0573``) and 3.2 (``f90fd893``) equal the development run R39's. Sign-off failed 1.4
+on its record check alone, since ``78c7c4b`` had no row of ``dpc_cluster_r14`` in
+``runs/signoff.csv``, and 2.0 on its size, equivalence, gate-level and record checks, since
+``make signoff`` started its sign-off before the copy's synthesis, its reference netlist, was
+built. Run R41 ran the sign-off command with ``--release`` for both again from a fresh clone of
+``6b43757``, which adds R39's rows and builds that synthesis first, on R40's layouts: SIGNOFF
+PASS for ``dpc_cluster_r14`` and ``dpc_cluster_1g2``, 30 passed each. Of R40's project-check steps 193
+passed and 6 failed: the two sign-off commands, and the four checks listed in
+``signoff/pending`` (the views checks of 3.1 and 3.2, and the band's congestion and the workload
+power of 3.2). Every project check of 1.4 passed. CI passed on a clean clone of ``78c7c4b`` (39
+passed). ``runs/r29_guard_hold.rst`` records R39 to R41.
+
+Figures
+~~~~~~~
+
+The limits are those of 1.3. Figures are sign-off's of run R39 unless the row says otherwise;
+the IR rows are the project's 1.25x run with its macro bound, and the clock-cell drop row is
+``make check-clock-drop`` on sign-off's own IR maps. ``runs/r29_guard_hold.rst`` gives the
+table against 1.3, and ``runs/r29_guard_worst_paths.txt`` the worst path of each class (``make
+r14-classes-final``).
+
+================================  ===========================  ===========================
+figure                            release 1.3 (R22)            release 1.4 (R39)
+================================  ===========================  ===========================
+setup, function, SS / TT / FF     +12.4 / +118.1 / +173.1 ps   +11.7 / +115.3 / +166.7 ps
+hold, function, SS / TT / FF      +24.7 / +16.2 / +9.4 ps      +23.8 / +17.6 / +8.8 ps
+shift, setup SS / hold FF         +3,562 / +9.4 ps             +3,590 / +8.8 ps
+minimum period at SS, model       899.9 ps                     886.8 ps
+workload power, TT                62.7 mW (32.1 in macros)     63.0 mW (32.2 in macros)
+IR at 1.25x, VDD / VSS            1.97% / 1.84%                1.97% / 1.84%
+  bounded from the macro pins     1.90-2.44%, 1.73-2.12%       1.91-2.45%, 1.73-2.12%
+  at clock buffers and gates      1.38% / 1.21%                1.42% / 1.26%
+clock-cell drop, sign-off's IR    1.13% / 1.05%                1.16% / 1.07%
+core clock skew, SS / FF          23.1 / 18.4 ps               39.7 / 25.2 ps
+  with the 1.25x drop (estimate)  26.2 / 18.7 ps               46.9 / 26.0 ps
+port-register spread, SS / FF     6.2 / 7.5 ps                 16.8 / 6.9 ps
+SLVT cells, spares counted        11.34%                       10.81%
+placed cells, cell area           52,877, 7,445.3 um2          53,504, 7,543.8 um2
+spares, logic cell to a cluster   638 left, 21.89 um           840 (168 SLVT), 20.18 um
+================================  ===========================  ===========================
+
+Open
+~~~~
+
+No check fails on these.
+
+- Hold at FF is +8.8 ps, a little under 1.3's +9.4 ps, and skew at SS is 39.7 ps (23.1 ps in
+  1.3), within its limit of 80 ps; the tree was not matched further.
+- The guard's cases run at three and five lanes only in single runs of the simulator; the bench's
+  full runs and sign-off's bench are at four lanes, as the design description sets.
+- The chip takes a full mask set for 1.4. The metal-only path of 1.3 on its spares was not taken,
+  since the mend needs a flop and about twenty gates at the drain.
+- The lane valid mutant survives sign-off's mutant draw, as in 1.0 to 1.3.
+
 Release 3.2
 -----------
 
 Release 3.2 is the dense tile of 3.1 with the clocks of idle register groups gated, in the same
 tile, grid and bumps, and it replaces 3.1 as the dense chip's netlist. Its drain counts toward the
-starvation guard only the cycles that operand reads and result writes take from it. Its standard
+starvation guard only the cycles that operand reads and result writes take from it, and a full
+count holds DOTs only in the cycles after such a denial. Its standard
 cells draw 26.5 mW on the bench's workload (3.1: 30.3 mW) and 4.2 mW idle (8.6 mW), its IR share
 left to the chip at the gated load is 0.86 and 0.79 point, and sign-off's hold at FF is +10.7 ps
 (``doc/dense_power_layout.png``, drawn by ``make doc/dense_power_layout.png``). The workload
@@ -58,6 +165,17 @@ These are the changes from 3.1:
   against a DOT, the revision of each release, the check pairs and ``reg_ack`` at a core reset,
   commands during a BIST, the parity counters' cycle, test-mode resets, the running sum's
   truncation and a scale of ``0xFF`` in INT8.
+- The guard's hold (``dense/power/06_guard_hold.patch``). A flop records whether the drain's beat
+  waited on an operand read or a result write in the cycle before, and a full count holds DOTs
+  only while it does, so DOTs behind the last read of a 16-block DOT on the DRAIN's bank issue
+  back to back while the FILL keeps the bank (run R39). The hazards run ends with that case and
+  bounds the gap between DOT responses from the 16-block DOT's response on; both guard cases run
+  at three to five lanes (``07_guard_bench.patch``). The documents say what the guard holds
+  (``08_documents.patch``).
+- Layout (``dense/power/09_flow.patch``). The buffers of the north ports whose pins stand over
+  the rows between the keep-out's ring and the macro row go to the nearer end of those rows, and
+  the tree stage repairs setup on global routes, which see the detours round the keep-out and
+  the macros (run R39).
 - Sign-off configuration ``signoff/dpc_cluster_r32.toml``, with the locked limits of the dense
   tile, the feed points of 3.1, a ``[frozen]`` table from the 3.1 final DEF that keeps the ports,
   pins, pin order and outline, the faults of 3.1 planted on the copy, and the guard before its
@@ -73,41 +191,44 @@ These are the changes from 3.1:
 Figures
 ~~~~~~~
 
-The tables of ``runs/r27_power.rst`` (against 3.1) and ``runs/r28_mends.rst`` (the layout of the
-mended RTL, run R37) give the final figures. In brief: sign-off's worst setup +12.0 ps and hold
-+10.7 ps, 60.8 mW at the workload of which 26.5 mW standard cells, 4.2 mW of standard cells
-idle, 293 clock gates with 79% of the registers behind them, IR at the gated load 1.60% on VDD
-and 1.21% on VSS, macro bound up to 2.14% and 1.70%, clock cells 1.11% and 1.21%, share 0.86 and
-0.79 point, skew 36.9 ps at SS, port-register spread 14.3 ps, SLVT 10.70%, 50,849 cells, 0 gcells
-over capacity at the bank 2/3 mouth and 17 in the band, no overflow.
+The tables of ``runs/r27_power.rst`` (against 3.1), ``runs/r28_mends.rst`` (the first mend, run
+R37) and ``runs/r29_guard_hold.rst`` (the layout of the guard's hold, run R39) give the final
+figures. In brief: sign-off's worst setup +25.7 ps and hold +9.7 ps, 61.6 mW at the workload of
+which 27.3 mW standard cells, 4.9 mW of standard cells idle, 271 clock gates, IR at the gated
+load 1.60% on VDD and 1.22% on VSS, macro bound up to 2.14% and 1.70%, clock cells 1.02% and
+1.17%, share 0.86 and 0.83 point, skew 38.3 ps at SS, port-register spread 11.4 ps, SLVT 10.26%,
+51,136 cells, 0 gcells over capacity at the bank 2/3 mouth and 21 in the band, no overflow.
 
 Release run
 ~~~~~~~~~~~
 
-Release 3.2 is built from commit ``f9fb7cb``. ``SIGNOFF_FLAGS=--release make signoff`` from a
-fresh clone with an empty build folder and 4 threads (run R38, 138.2 minutes) built 1.0 to 3.2 and
-gave SIGNOFF PASS for all eight configurations, ``dpc_cluster_r32`` with 30 passed. Of the
-project-check steps 177 passed and three failed, each listed in ``signoff/pending``: the views
-check of 3.1 on the shift model's ``rsp_ready`` arc, and the workload power and the band's
-congestion of 3.2 (below). The final DEFs of 1.0 to 1.3, 3.0 and 3.1 are byte for byte as
-released, and that of 3.2 (sha256 ``8420848e``) gave the figures of the development run R37.
-CI passed on a clean clone of ``f9fb7cb`` (36 passed, 29 minutes, beside the release run).
-Commits after ``f9fb7cb`` touch only the README, the documents in ``doc/`` and ``runs/``. The
-first 3.2, without the guard's mend, was commit ``1db57ab`` (run R36).
+Release 3.2 is commit ``6b43757``, built and signed off in run R40 (section "Release 1.4"), which
+gave ``dpc_cluster_r32`` SIGNOFF PASS with 30 passed. Its final DEF (sha256 ``f90fd893``) is that
+of the development run R39. Three of its project checks failed and stand in ``signoff/pending``:
+the views check on ``cmd_valid``'s shift-mode hold, the band's congestion and the workload power.
+Earlier 3.2s were commit ``1db57ab`` (run R36), without the guard's mend, and ``f9fb7cb`` (run
+R38), with its first mend.
 
 Open
 ~~~~
 
-- The standard cells' workload power is 0.876 of 3.1's against the bar of 0.85. The registers'
+- The standard cells' workload power is 0.902 of 3.1's against the bar of 0.85. The registers'
   clock pins fell from 8.7 to about 5.4 mW, but the clock tree above the gates still switches at
   every edge and the lanes' datapath works throughout the workload. Five settings were tried
   (run R34). It stands in ``signoff/pending`` as ``power_workload``.
 - The crossbar's operand words and the sequencer's head words (480 bits) keep their enable
   multiplexers for the same reset rule as the result words; their reset was left in.
-- The band over the keep-out holds 17 gcells over capacity after the global router's repair,
+- The band over the keep-out holds 21 gcells over capacity after the global router's repair,
   over the bar of 13 (3.0's figure), though detailed routing ends clean. Its count moves with the
-  placement (11 before the guard's mend, 19 and 30 in two layouts tried for it, run R37). It
-  stands in ``signoff/pending`` as ``congestion_band``.
+  placement (11 before the guard's first mend, 17 with it, and 61, 18, 40 and 35 in four layouts
+  of the guard's hold, run R39). It stands in ``signoff/pending`` as ``congestion_band``.
+- The SS shift-mode timing model gives ``cmd_valid``'s hold 17.3 ps less slack than flat timing
+  (9.1 ps at FF), over the views check's 5.0 ps; the model is the pessimistic side, and the cause
+  in the new layout was not analysed. It stands in ``signoff/pending`` as
+  ``views_shift_model_r32``.
+- The tree is about 80 ps deeper than 3.1's at SS, and the clock tree draws 5.1 mW at the
+  workload against 4.3 mW in the first mended 3.2, since the stream ports' buffers moved to the
+  ends of the rows over the keep-out.
 
 Release 3.1
 -----------
@@ -272,8 +393,9 @@ Release 2.0
 Release 2.0 is the 1.2 GHz grade (833 ps at SS), a new implementation from the RTL to the GDS that
 drops into the 1.3 tile. It keeps the outline, keep-out, pins, ports and I/O budgets in
 picoseconds of 1.3, carries the function of 1.3 and reads revision 4 in ID. Its drain counts
-toward the starvation guard only the cycles that operand reads and result writes take from it,
-and its core enters reset only once the stream gates' synchronizer holds it too. It keeps the macro
+toward the starvation guard only the cycles that operand reads and result writes take from it, a
+full count holds DOTs only in the cycles after such a denial, and its core enters reset only once
+the stream gates' synchronizer holds it too. It keeps the macro
 row, keep-out and pins and is laid out anew (``doc/grade_layout.png``, drawn by ``make
 doc/grade_layout.png``). The integration notes, section "Release 2.0, the 1.2 GHz
 part", give 2.0 as the netlist and views of the 1.2 GHz part and what the chip changes for it,
@@ -313,6 +435,15 @@ are the changes from 1.3:
   nearest clear point, and cells that the move leaves out of reach get a cluster of their own.
 - Documents (``grade/08_documents.patch``): the guard's counted denials, the core reset and the
   stream gates, and the corrections that 3.2's documents carry where 2.0 has the same text.
+- The guard's hold (``grade/09_guard_hold.patch``, ``10_guard_bench.patch``,
+  ``12_documents.patch``), as in 3.2.
+- Layout netlist (``grade/11_layout_netlist.patch``, ``grade/guard_netlist.py``). The layout takes
+  the synthesis of 2.0 as released (``grade/01`` to ``08``, built by ``make g20-guard-netlist``
+  in ``build/release20/released``) with the guard's hold added as three gates: a flop and an AND2
+  for ``dot_waiting`` and a NOR2 for ``starved`` in place of its inverter. The synthesis of the
+  mended RTL placed and routed 55 to 167 ps short of 833 ps in four layouts (run R39), while this
+  netlist lays out as the release did. The equivalence proof holds it to the mended RTL, whose
+  own synthesis stays the reference of the proofs and of sign-off.
 - Sign-off configuration ``signoff/dpc_cluster_1g2.toml``. It holds the grade's locked limits, a
   ``[frozen]`` table from the 1.3 final DEF that keeps ports, pins, pin order and outline, the
   1.0 and 1.3 planted faults rebased on the grade's sources, and the guard and the core reset
@@ -321,11 +452,11 @@ are the changes from 1.3:
 Release run
 ~~~~~~~~~~~
 
-Release 2.0 is built from commit ``f9fb7cb``, by the release run R38 of 3.2 (above), which gave
-``dpc_cluster_1g2`` SIGNOFF PASS with 30 passed and passed every project check of 2.0. Its final
-DEF (sha256 ``9a62949d``) is that of the development run R37, so the reports read on the R37
-layout hold for the release. The first 2.0, without the guard's and the core reset's mends, was
-commit ``b14c1ba`` (run R25).
+Release 2.0 is commit ``6b43757``, laid out in run R40 and signed off in run R41 (section "Release
+1.4"), which gave ``dpc_cluster_1g2`` SIGNOFF PASS; every project check of 2.0 passed in R40. Its
+final DEF (sha256 ``c51b0573``) is that of the development run R39. Earlier 2.0s were commit
+``b14c1ba`` (run R25), without the guard's and the core reset's mends, and ``f9fb7cb`` (run R38),
+with their first mends.
 
 Figures
 ~~~~~~~
@@ -334,32 +465,34 @@ The limits are those of 1.3 apart from the period. Figures are sign-off's unless
 otherwise. The IR rows are the project's 1.25x run (``make ir-virus``) with its macro bound, and
 the clock-cell drop row is ``make check-clock-drop`` on sign-off's own IR maps at the workload's
 power. The model's minimum period is the one that the SS function model gives ``core_clk``, and
-sign-off's is the period less its worst setup slack at SS. The reports of run R37 give the worst
-path of each class (``make g20-classes-final``, ``runs/r28_grade_worst_paths.txt``) and the paths
-of each review finding by stage (``make g20-review-paths``, ``runs/r28_grade_review_paths.txt``).
+sign-off's is the period less its worst setup slack at SS. The 2.0 figures are those of the
+layout of the guard's hold (run R39). The reports of run R37 give the worst path of each class
+(``make g20-classes-final``, ``runs/r28_grade_worst_paths.txt``) and the paths of each review
+finding by stage (``make g20-review-paths``, ``runs/r28_grade_review_paths.txt``) on the layout
+of the first mend.
 
 ================================  ===========================  ===========================
-figure                            release 1.3 (R22)            release 2.0 (R37)
+figure                            release 1.3 (R22)            release 2.0 (R39)
 ================================  ===========================  ===========================
 period of ``core_clk``            909 ps                       833 ps
-setup, function, SS / TT / FF     +12.4 / +118.1 / +173.1 ps   +15.4 / +109.4 / +149.3 ps
-hold, function, SS / TT / FF      +24.7 / +16.2 / +9.4 ps      +18.7 / +13.5 / +6.7 ps
-setup, shift, SS / TT / FF        +3,562 / +3,703 / +3,781 ps  +3,540 / +3,669 / +3,740 ps
-hold, shift, SS / TT / FF         +24.7 / +16.2 / +9.4 ps      +18.7 / +13.5 / +6.7 ps
-minimum period at SS, model       899.9 ps                     816.0 ps
-minimum period at SS, sign-off    896.6 ps                     817.6 ps
-workload power, TT                62.7 mW (32.1 in macros)     71.0 mW (37.0 in macros)
-leakage of the cells, TT / SS     0.063 / 0.443 mW             0.079 mW / not run
+setup, function, SS / TT / FF     +12.4 / +118.1 / +173.1 ps   +2.4 / +90.7 / +137.1 ps
+hold, function, SS / TT / FF      +24.7 / +16.2 / +9.4 ps      +27.3 / +16.3 / +10.3 ps
+setup, shift, SS / TT / FF        +3,562 / +3,703 / +3,781 ps  +3,550 / +3,674 / +3,740 ps
+hold, shift, SS / FF              +24.7 / +9.4 ps              +27.3 / +10.3 ps
+minimum period at SS, model       899.9 ps                     822.5 ps
+minimum period at SS, sign-off    896.6 ps                     830.6 ps
+workload power, TT                62.7 mW (32.1 in macros)     70.9 mW (36.8 in macros)
+leakage of the cells, TT          0.063 mW                     not read
 IR at 1.25x, VDD / VSS            1.97% / 1.84%                2.27% / 1.99%
-  bounded from the macro pins     1.90-2.44%, 1.73-2.12%       2.08-2.88%, 1.87-2.43%
-  at clock buffers and gates      1.38% / 1.21%                1.55% / 1.44%
-clock-cell drop, sign-off's IR    1.13% / 1.05%                1.26% / 1.23%
-core clock skew, SS / FF          23.1 / 18.4 ps               31.0 / 19.7 ps
-  with the 1.25x drop (estimate)  26.2 / 18.7 ps               36.1 / 19.7 ps
-port-register spread, SS / FF     6.2 / 7.5 ps                 12.6 / 6.6 ps
-SLVT cells, spares counted        11.34%                       13.39%
-placed cells, cell area           52,877, 7,445.3 um2          53,460, 7,529.6 um2
-spares, logic cell to a cluster   638 left, 21.89 um           840 (168 SLVT), 20.96 um
+  bounded from the macro pins     1.90-2.44%, 1.73-2.12%       2.08-2.87%, 1.87-2.42%
+  at clock buffers and gates      1.38% / 1.21%                1.55% / 1.57%
+clock-cell drop, sign-off's IR    1.13% / 1.05%                1.24% / 1.29%
+core clock skew, SS / FF          23.1 / 18.4 ps               18.9 / 19.8 ps
+  with the 1.25x drop (estimate)  26.2 / 18.7 ps               24.0 / 19.7 ps
+port-register spread, SS / FF     6.2 / 7.5 ps                 8.9 / 6.4 ps
+SLVT cells, spares counted        11.34%                       12.58%
+placed cells, cell area           52,877, 7,445.3 um2          53,882, 7,551.4 um2
+spares, logic cell to a cluster   638 left, 21.89 um           820 (164 SLVT), 21.04 um
 ================================  ===========================  ===========================
 
 Closed
@@ -387,12 +520,12 @@ No check fails on these.
   model writer gave ``fill_tlast`` checks 5.2 and 6.6 ps worse than flat timing under the same
   constraints. The cause inside the model writer was not found. The models are checked against
   flat timing with ``scan_en`` at 1 (largest difference 3.3 ps).
-- Hold at FF is +6.7 ps, below the +9.4 ps of 1.3, since the SLVT cells that close setup also
-  shorten short paths. The chip's flat timing of the block may read hold a few picoseconds worse
-  than the block alone.
+- Sign-off's setup slack at SS is +2.4 ps on the layout of the guard's hold (+15.4 ps on the
+  first mend's), and the drop-to-skew estimate leaves +0.3 ps of it. No ECO was run for more
+  margin.
 - The IR share left to the chip at 1.25 times shrinks to 0.73 points on VDD by the worst drop alone
   (1.3: 1.03), with the macros' typical-only models and estimated power. Counted with the macro
-  bound and the clock cells, as the integration notes do from release 3.1, it is 0.12 points
+  bound and the clock cells, as the integration notes do from release 3.1, it is 0.13 points
   (1.3: 0.56).
 - Sign-off's mutant draw on the grade's RTL leaves a second survivor beside the lane valid mutant,
   the reset value of ``update_step`` in lane 1's normalization set to 1 (19 of 20 caught in

@@ -207,3 +207,51 @@ views check failed on ``cmd_valid``'s shift-mode hold (listed as ``views_shift_m
 the congestion check on the band (``congestion_band``); the workload power check could not run
 without 3.1's sign-off and ran in R40. The worst setup path of each class on 1.4's final database
 is in ``r29_guard_worst_paths.txt``.
+
+Release run
+-----------
+
+R40 ran ``SIGNOFF_FLAGS=--release make signoff`` from a fresh clone of ``78c7c4b`` with an empty
+build folder and 4 threads, beside the development sign-offs of R39 and CI, so it took longer
+than R38 (204.7 minutes). It built 1.0 to 3.2; the final DEFs of 1.0 to 1.3, 3.0 and 3.1 are
+byte for byte as released, and those of 1.4 (sha256 ``b910bbf0``), 2.0 (``c51b0573``) and 3.2
+(``f90fd893``) equal R39's. Sign-off:
+
+::
+
+    SIGNOFF PASS dpc_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dpc_cluster_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpc_cluster_r12: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpc_cluster_r13: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF FAIL dpc_cluster_r14 (not signed off): 29 passed; failed: record
+    SIGNOFF FAIL dpc_cluster_1g2 (not signed off): 26 passed; failed: gatesim, size, equiv, record
+    SIGNOFF PASS dpc_cluster_dense: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF PASS dpc_cluster_r31: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF PASS dpc_cluster_r32: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+The sign-off of 1.4 failed its record check, because ``78c7c4b`` had no row of
+``dpc_cluster_r14`` in ``runs/signoff.csv`` (R39's rows were committed after it),
+while 3.2's record check passed on the rows of R37.
+That of 2.0 could not run its size, equivalence and gate-level checks: the layout of 2.0 no
+longer asks for the copy's synthesis of the mended RTL, and ``make signoff`` started the sign-off
+before ``g20_equiv`` had built it. ``make signoff`` now builds it first (commit ``6b43757``).
+
+R41 ran the sign-off command with ``--release`` for ``dpc_cluster_r14`` and ``dpc_cluster_1g2``
+again from a fresh clone of ``6b43757`` on R40's build folder. The commits after ``78c7c4b``
+change none of the sources of either release: they add R39's records (``runs/signoff.csv``
+among them), ``signoff/pending`` and the picture of 1.4, and ``make signoff``'s order for 2.0.
+The copy's synthesis of 2.0, which ``g20_equiv`` built during R40, equals R39's:
+
+::
+
+    SIGNOFF PASS dpc_cluster_r14: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF PASS dpc_cluster_1g2: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+The first sign-off of 1.4 in R41 was killed by the kernel for memory, beside 2.0's, 3.2's
+(stopped, since R40 had passed 3.2) and R40's last; it ran again alone with ``-j 8``, where R40
+gave the command 4.
+
+Of R40's project-check steps 193 passed and 6 failed: the sign-off commands of 1.4 and 2.0 (above), the
+views check of 3.1 and of 3.2, the band's congestion and the workload power of 3.2, each of the
+last four listed in ``signoff/pending``. The IR steps of 1.4 and 2.0 read R40's sign-off power
+tables, whose power and IR checks passed there.

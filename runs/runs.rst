@@ -47,6 +47,9 @@ R35  r27_power.rst            sign-off       +12.9       0         +10.0        
 R36  r27_power.rst            sign-off       +12.9       0         +10.0         0         0    7,312
 R37  r28_mends.rst            sign-off       +12.0       0         +10.7         0         0    7,286
 R38  r28_mends.rst            sign-off       +12.0       0         +10.7         0         0    7,286
+R39  r29_guard_hold.rst       sign-off       +11.7       0         +8.8          0         0    7,544
+R40  r29_guard_hold.rst       sign-off       +11.7       0         +8.8          0         0    7,544
+R41  r29_guard_hold.rst       sign-off       +11.7       0         +8.8          0         0    7,544
 ===  =======================  =============  ==========  ========  ============  ========  ===  ==========
 
 R01 gives the synthesis tool's own estimate of the layout with ideal clocks. R03 and R04 rest on
@@ -95,4 +98,10 @@ in the development folder. R36 is release 3.2 with releases 1.0 to 3.1 beside it
 fresh clone. R37 is releases 3.2 and 2.0 laid out again from their mended RTL and signed
 off in the development folder, with three layouts for the band's congestion; its row gives 3.2,
 and 2.0 reached setup +15.4 ps at SS and hold +6.7 ps at FF on 7,530 um2. R38 is R37's releases
-with 1.0 to 3.1 beside them, built from a fresh clone.
+with 1.0 to 3.1 beside them, built from a fresh clone. R39 is release 1.4 laid out and signed
+off in the development folder, with 2.0 and 3.2 laid out again for the guard's hold and signed
+off beside it; its row gives 1.4, and 2.0 reached setup +2.4 ps at SS and hold +10.3 ps at FF
+on 7,551 um2, and 3.2 +25.7 ps and +9.7 ps on 7,324 um2. R40 is R39's releases with 1.0 to 3.1
+beside them, built from a fresh clone; it signed off 3.2 and failed 1.4 and 2.0 on a missing
+record row and a reference netlist built too late. R41 is the sign-off of 1.4 and 2.0 again, from
+a fresh clone of the mended commit on R40's layouts.
