@@ -471,8 +471,10 @@ Release 2.0 is the netlist of the chip's faster part, whose clusters run at
 1.2 GHz (``core_clk`` 833 ps). It carries the function of release 1.3 and reads
 revision 4 in ID (``0xD9C0_0404`` with four lanes), as "dpc_cluster
 interface" describes in ``build/release20/src/doc`` (``make g20-source``). It
-is a new implementation of every layer, from its own RTL, so it shares no
-mask with 1.0 to 1.3, and the chip takes one set of masks for each part.
+is a new implementation of every layer, so it shares no mask with 1.0 to 1.3,
+and the chip takes one set of masks for each part. Its netlist is the
+synthesis of 2.0 as first released with the guard's hold rule added as three
+gates, which the equivalence proof holds to the 2.0 RTL.
 
 ``make g20-views`` writes the same set of views as ``make views``, by the same
 steps, to ``build/release20/src/build/views``: GDS, final netlist, LEF
@@ -480,14 +482,15 @@ abstract, parasitics at SS, TT and FF, and a Liberty model and an SDC for
 function mode at SS, TT and FF and shift mode at SS and FF. The SDCs and
 models are at 833 ps on ``core_clk``, with the same uncertainty, derates,
 port delays, loads and driving cell as those of the 1.1 GHz part. ``make
-g20-check-views`` reads them back as ``make check-views`` does. On the layout
-of run R37 the SDCs gave the flow's worst setup and hold slack in every case,
-and the models held every figure of flat timing within 3.3 ps (2,152 figures
-of each function model and 2,304 of each shift model). The shift models are
-written with ``scan_en`` free rather than held at 1: with it held, the model
-writer gave ``fill_tlast`` setup and hold checks 5.2 and 6.6 ps worse than any
-path of flat timing under the same constraints, whose figures the constant
-does not change. The hand-off shift SDCs still hold ``scan_en`` at 1.
+g20-check-views`` reads them back as ``make check-views`` does. On the
+delivered layout (run R39) the SDCs give the flow's worst setup and hold slack
+in every case, and the models hold every figure of flat timing within 4.2 ps
+(2,152 figures of each function model and 2,304 of each shift model). The
+shift models are written with ``scan_en`` free rather than held at 1: with it
+held, the model writer gave ``fill_tlast`` setup and hold checks 5.2 and
+6.6 ps worse than any path of flat timing on the layout of run R24, under the
+same constraints, whose figures the constant does not change. The hand-off
+shift SDCs still hold ``scan_en`` at 1.
 
 What the chip changes for the 1.2 GHz part:
 
@@ -684,9 +687,17 @@ Release 3.2, power recovery
 Release 3.2 replaces 3.1 as the netlist of the dense chip. It is the RTL of 3.0 at revision 6
 (``0xD9C0_0406`` with four lanes), in which the result words and the response queue have no
 reset, laid out again in the 3.1 tile with clock gates inferred in front of the idle register
-groups. It shares no mask with 3.1. ``make d32-views`` writes the same set of views as ``make
-views`` to ``build/release32/src/build/views``, and ``make d32-check-views`` reads them back; every
-model arc of 3.2 lies within 2.5 ps of flat timing.
+groups. It shares no mask with 3.1. It is released from its best routed database and is not
+signed off, since three project checks fail on it ("dpc_cluster release notes", section "Release
+3.2"). One of them concerns the chip, and is given below with the views.
+
+``make d32-views`` writes the same set of views as ``make views`` to
+``build/release32/src/build/views``, and ``make d32-check-views`` reads them back. On the
+delivered layout (run R39) the SDCs give the flow's worst setup and hold slack in every case,
+every function-model arc lies within 1.5 ps of flat timing and every other shift-model arc
+within 5.0 ps, and the shift models hold ``cmd_valid``'s hold up to 17.3 ps (SS) and 9.1 ps (FF)
+pessimistic. A chip that times shift mode with the models sees that input's hold with less slack
+than it has.
 
 For the chip nothing moves. The outline, the keep-out, every pin's edge, place, layer and shape,
 the macro row, the grid and the bump array are those of 3.1, and the feed points of

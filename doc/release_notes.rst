@@ -121,14 +121,12 @@ Release 3.2
 Release 3.2 is the dense tile of 3.1 with the clocks of idle register groups gated, in the same
 tile, grid and bumps, and it replaces 3.1 as the dense chip's netlist. Its drain counts toward the
 starvation guard only the cycles that operand reads and result writes take from it, and a full
-count holds DOTs only in the cycles after such a denial. Its standard
-cells draw 26.5 mW on the bench's workload (3.1: 30.3 mW) and 4.2 mW idle (8.6 mW), its IR share
-left to the chip at the gated load is 0.86 and 0.79 point, and sign-off's hold at FF is +10.7 ps
-(``doc/dense_power_layout.png``, drawn by ``make doc/dense_power_layout.png``). The workload
-figure misses the bar of 85% of 3.1, and the band over the keep-out its congestion bar (below).
-The IR maps of 3.2 at the gated load are ``doc/dense_power_ir_vdd.png`` and
-``doc/dense_power_ir_vss.png``, drawn in run R38. The integration notes, section "Release 3.2,
-power recovery", give what the chip sees.
+count holds DOTs only in the cycles after such a denial (``doc/dense_power_layout.png``, drawn by
+``make doc/dense_power_layout.png``). It is not signed off: the standard cells' workload power
+misses the bar of 85% of 3.1, the band over the keep-out its congestion bar and the shift-mode
+models the views check on one input (section "Open"). The IR maps of 3.2 at the gated load are
+``doc/dense_power_ir_vdd.png`` and ``doc/dense_power_ir_vss.png``, drawn in run R40. The
+integration notes, section "Release 3.2, power recovery", give what the chip sees.
 
 Changes
 ~~~~~~~
@@ -148,7 +146,7 @@ These are the changes from 3.1:
   the two-rail checkers and the fill entry registers keep their clocks. The equivalence proof
   reads the gates' hints.
 - Layout (``flow/place.tcl``, ``flow/cts.tcl``). The gates' test enables go on ``scan_en``. The
-  tree stage splits gate groups that span over 25 um with copies of the gate (54), places every
+  tree stage splits gate groups that span over 25 um with copies of the gate (61), places every
   gate at its registers, sizes the late gates and builds the tree with a 20 ps skew bound.
 - Views (``flow/views.tcl``). The shift-mode models hold the scan flops' own SE pins at 1, so that
   a flop with a tied D takes the SI setup arc of that D.
@@ -191,9 +189,8 @@ These are the changes from 3.1:
 Figures
 ~~~~~~~
 
-The tables of ``runs/r27_power.rst`` (against 3.1), ``runs/r28_mends.rst`` (the first mend, run
-R37) and ``runs/r29_guard_hold.rst`` (the layout of the guard's hold, run R39) give the final
-figures. In brief: sign-off's worst setup +25.7 ps and hold +9.7 ps, 61.6 mW at the workload of
+The figures are those of the delivered layout (run R39), and ``runs/r29_guard_hold.rst`` gives
+them in full. In brief: sign-off's worst setup +25.7 ps and hold +9.7 ps, 61.6 mW at the workload of
 which 27.3 mW standard cells, 4.9 mW of standard cells idle, 271 clock gates, IR at the gated
 load 1.60% on VDD and 1.22% on VSS, macro bound up to 2.14% and 1.70%, clock cells 1.02% and
 1.17%, share 0.86 and 0.83 point, skew 38.3 ps at SS, port-register spread 11.4 ps, SLVT 10.26%,
@@ -202,33 +199,37 @@ load 1.60% on VDD and 1.22% on VSS, macro bound up to 2.14% and 1.70%, clock cel
 Release run
 ~~~~~~~~~~~
 
-Release 3.2 is commit ``6b43757``, built and signed off in run R40 (section "Release 1.4"), which
-gave ``dpc_cluster_r32`` SIGNOFF PASS with 30 passed. Its final DEF (sha256 ``f90fd893``) is that
-of the development run R39. Three of its project checks failed and stand in ``signoff/pending``:
-the views check on ``cmd_valid``'s shift-mode hold, the band's congestion and the workload power.
-Earlier 3.2s were commit ``1db57ab`` (run R36), without the guard's mend, and ``f9fb7cb`` (run
-R38), with its first mend.
+Release 3.2 is commit ``6b43757``, built in run R40 (section "Release 1.4"), where the sign-off
+command gave ``dpc_cluster_r32`` SIGNOFF PASS with 30 passed. Its final DEF (sha256 ``f90fd893``)
+is that of the development run R39. Three of its project checks failed and stand in
+``signoff/pending``, so 3.2 is not signed off. They are the views check on ``cmd_valid``'s
+shift-mode hold, the band's congestion and the workload power. Earlier 3.2s were commit
+``1db57ab`` (run R36), without the guard's mend, and ``f9fb7cb`` (run R38), with its first mend.
 
 Open
 ~~~~
 
-- The standard cells' workload power is 0.902 of 3.1's against the bar of 0.85. The registers'
-  clock pins fell from 8.7 to about 5.4 mW, but the clock tree above the gates still switches at
-  every edge and the lanes' datapath works throughout the workload. Five settings were tried
-  (run R34). It stands in ``signoff/pending`` as ``power_workload``.
+- The standard cells' workload power is 0.902 of 3.1's against the bar of 0.85. In the gating
+  trial's estimate (run R34) the registers' clock pins fell from 8.7 to about 5.4 mW, but the
+  clock tree above the gates still switches at every edge and the lanes' datapath works
+  throughout the workload. Five settings were tried there. It stands in ``signoff/pending`` as
+  ``power_workload``.
 - The crossbar's operand words and the sequencer's head words (480 bits) keep their enable
   multiplexers for the same reset rule as the result words; their reset was left in.
 - The band over the keep-out holds 21 gcells over capacity after the global router's repair,
   over the bar of 13 (3.0's figure), though detailed routing ends clean. Its count moves with the
-  placement (11 before the guard's first mend, 17 with it, and 61, 18, 40 and 35 in four layouts
-  of the guard's hold, run R39). It stands in ``signoff/pending`` as ``congestion_band``.
+  placement, and the attempts on it are listed with it in ``signoff/pending`` as
+  ``congestion_band``.
 - The SS shift-mode timing model gives ``cmd_valid``'s hold 17.3 ps less slack than flat timing
-  (9.1 ps at FF), over the views check's 5.0 ps; the model is the pessimistic side, and the cause
-  in the new layout was not analysed. It stands in ``signoff/pending`` as
-  ``views_shift_model_r32``.
+  (9.1 ps at FF), over the views check's 5.0 ps. The model is the pessimistic side, and the cause
+  was not analysed. It stands in ``signoff/pending`` as ``views_shift_model_r32``.
 - The tree is about 80 ps deeper than 3.1's at SS, and the clock tree draws 5.1 mW at the
-  workload against 4.3 mW in the first mended 3.2, since the stream ports' buffers moved to the
-  ends of the rows over the keep-out.
+  workload against 4.8 mW in 3.1, since the stream ports' buffers stand at the ends of the rows
+  over the keep-out.
+- The review table in the release's own documents names runs R35 and R36 for PR-1 to PR-5. On
+  the delivered layout, run R40 ran again the checks that it names for a layout (sign-off, the
+  gating checks, the IR checks at the gated load, the port-leaf report and the views check), and
+  the views check of PR-5 fails there (above).
 
 Release 3.1
 -----------
@@ -237,7 +238,8 @@ Release 3.1 is the dense tile laid out again from the RTL of 3.0 (revision 5), i
 with the same ports, pins, macro row, keep-out and bump array, and it replaces 3.0 as the dense
 chip's netlist. 3.0 left the chip no share of the supply drop on VDD, and sign-off's hold at FF
 was +0.4 ps. 3.1 leaves the chip 0.85 point on VDD and 0.83 on VSS, and holds +10.6 ps at FF
-(``doc/dense_margins_layout.png``, drawn by ``make doc/dense_margins_layout.png``). The
+(``doc/dense_margins_layout.png``, drawn by ``make doc/dense_margins_layout.png``). It is not
+signed off, since its shift-mode model misses the views check on one arc (section "Open"). The
 integration notes, section "Release 3.1, the dense tile's margins", give what the chip sees.
 
 Changes
@@ -305,7 +307,7 @@ Open
 - The views check fails on one arc: the SS shift model gives ``rsp_ready``'s falling hold 5.2 ps
   less slack than flat timing (bar 5.0 ps), because the model writer cannot hold ``scan_en`` and
   ``test_mode`` inside the model and keeps the function-mode path. It stands in
-  ``signoff/pending``.
+  ``signoff/pending``, and it failed again in run R40.
 - Skew at SS is 38.0 ps (23.1 ps in 1.3): the routed trunk is faster and the band subtrees slower
   than the tree's wire model, and the tree was not matched again.
 - Each placement trial ran one placement, and the congestion counts vary from run to run.
@@ -466,10 +468,7 @@ otherwise. The IR rows are the project's 1.25x run (``make ir-virus``) with its 
 the clock-cell drop row is ``make check-clock-drop`` on sign-off's own IR maps at the workload's
 power. The model's minimum period is the one that the SS function model gives ``core_clk``, and
 sign-off's is the period less its worst setup slack at SS. The 2.0 figures are those of the
-layout of the guard's hold (run R39). The reports of run R37 give the worst path of each class
-(``make g20-classes-final``, ``runs/r28_grade_worst_paths.txt``) and the paths of each review
-finding by stage (``make g20-review-paths``, ``runs/r28_grade_review_paths.txt``) on the layout
-of the first mend.
+delivered layout (run R39).
 
 ================================  ===========================  ===========================
 figure                            release 1.3 (R22)            release 2.0 (R39)
@@ -518,11 +517,15 @@ No check fails on these.
 
 - The shift-mode timing models are written with ``scan_en`` free, because with it held at 1 the
   model writer gave ``fill_tlast`` checks 5.2 and 6.6 ps worse than flat timing under the same
-  constraints. The cause inside the model writer was not found. The models are checked against
-  flat timing with ``scan_en`` at 1 (largest difference 3.3 ps).
-- Sign-off's setup slack at SS is +2.4 ps on the layout of the guard's hold (+15.4 ps on the
-  first mend's), and the drop-to-skew estimate leaves +0.3 ps of it. No ECO was run for more
-  margin.
+  constraints on the layout of run R24. The cause inside the model writer was not found. The models are checked against
+  flat timing with ``scan_en`` at 1 (largest difference 4.2 ps).
+- Sign-off's setup slack at SS is +2.4 ps, and the drop-to-skew estimate leaves +0.3 ps of it. No
+  ECO was run for more margin.
+- The worst path of each class (``make g20-classes-final``) and the paths of each review finding
+  by stage (``make g20-review-paths``) were not reported on the delivered layout. Those committed
+  (``runs/r28_grade_worst_paths.txt``, ``runs/r28_grade_review_paths.txt``) are of the layout of
+  run R37, and the review table in the release's own documents names run R24 as 2.0's final
+  layout.
 - The IR share left to the chip at 1.25 times shrinks to 0.73 points on VDD by the worst drop alone
   (1.3: 1.03), with the macros' typical-only models and estimated power. Counted with the macro
   bound and the clock cells, as the integration notes do from release 3.1, it is 0.13 points
